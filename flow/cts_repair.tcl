@@ -20,6 +20,9 @@ read_sdc $::env(DESIGN_SDC)
 set_propagated_clock [all_clocks]
 
 source [file join [file dirname [info script]] sram_clock.tcl]
+source [file join [file dirname [info script]] test_clocks.tcl]
+read_sdc $::env(DESIGN_SDC)
+set_propagated_clock [all_clocks]
 
 # scan-in branches
 # Hold repair leaves a net alone that also drives a kept clock cell, such as

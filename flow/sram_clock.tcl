@@ -75,17 +75,21 @@ proc least_lead {wrappers {group ""}} {
   tcl::mathfunc::min {*}$leads
 }
 
-# one buffer between a driver's net and some of its loads
-proc insert_delay {driver_net loads name} {
+# one buffer between a driver's net and some of its loads, beside the driver
+# or the instance given
+proc insert_delay {driver_net loads name {master sg13g2_buf_2} {near ""}} {
   set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   set net [odb::dbNet_create $block ${name}_out]
   $net setSigType CLOCK
   foreach iterm $loads {
     $iterm disconnect
     $iterm connect $net
   }
-  $buffer setLocation {*}[[$driver_net getFirstDriverInst] getLocation]
+  if {$near eq ""} {
+    set near [$driver_net getFirstDriverInst]
+  }
+  $buffer setLocation {*}[$near getLocation]
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $driver_net
   [$buffer findITerm X] connect $net

@@ -14,6 +14,11 @@ def um(value):
     return int(round(value / dbu))
 
 
+def snap(value):
+    grid = um(0.005)
+    return int(round(value / grid)) * grid
+
+
 def layer(number, datatype):
     return layout.layer(number, datatype)
 
@@ -70,9 +75,19 @@ def fill(name, tile, pattern, region, aligned=True):
     remaining = pya.Region()
     origin = pya.Point(0, 0) if aligned else None
     top.fill_region(region, cell.cell_index(), footprint, origin, remaining, pya.Vector(0, 0))
-    count = sum(instance.size() for instance in top.each_inst()
-                if instance.cell_index == cell.cell_index())
-    print("%s: %d tiles, %.0f um2" % (name, count, count * pattern[0][1][2] * pattern[0][1][3]))
+    # Tiles aligned to each piece of the region start off the 5 nm drawing
+    # grid. Snapping moves them by 2.5 nm at most, within every spacing kept.
+    count = 0
+    for instance in list(top.each_inst()):
+        if instance.cell_index != cell.cell_index():
+            continue
+        displacement = instance.trans.disp
+        shift = pya.Vector(snap(displacement.x) - displacement.x, snap(displacement.y) - displacement.y)
+        if shift != pya.Vector(0, 0):
+            instance.transform(pya.Trans(shift))
+        count += instance.size()
+    box = pattern[0][1]
+    print("%s: %d tiles, %.0f um2" % (name, count, count * (box[2] - box[0]) * (box[3] - box[1])))
     return remaining
 
 
