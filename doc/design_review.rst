@@ -31,8 +31,8 @@ named testbench run (``+test=NAME``) or flow step.
        of shot s + 1: 64 results in 640 ns against 19 sent, so 46 wait against
        32 places, and the port has no back-pressure.
      - serious
-     - A 48-entry result FIFO. The interface specification states row 0's
-       delay at the wrap.
+     - A 48-entry result FIFO at first. Replaced by the descending row order
+       of S4, which removes the wrap, and a 32-entry FIFO.
      - ``workload`` (33 back-to-back shots, no result lost)
    * - R3
      - Pairs arrive 2.4 cycles apart and an even pixel issues only on even
@@ -125,3 +125,79 @@ named testbench run (``+test=NAME``) or flow step.
      - A read frame has eight turnaround bits, given in the interface
        specification.
      - ``spi`` (reads every readable register)
+
+Second review
+-------------
+
+A second review worked further cases through the plan after the first layout.
+Each case below held for the plan as written. Two of them the design already
+met, and the table says how. The others changed the specification and the
+RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Every pixel holds 4,000 and hits on every shot, with w = 300. The
+       target in a region moves to 6,000. Inside the region the own, up and
+       left estimates all stay at 4,000, so the median stays there, every new
+       time is rejected, and nothing changes the gap, the rate or w. The
+       region reports 4,000 until ``rst_n`` or BIST. In this design the edge
+       pixels, which replace a missing input by the new time, pass a jump of
+       the whole array at once, but a region clear of row 0 and column 0
+       locked.
+     - serious
+     - The state word counts the hits rejected since the last kept time
+       (``rejects``). Once it reaches ``REJECT_LIMIT`` (4 after reset) the
+       next hit is kept whatever the window test gives, and the ring
+       re-censors around it.
+     - ``review`` (region and whole-array jumps, limit 0), ``random``
+   * - S2
+     - A write's last bit flips the request toggle. The host may raise
+       ``spi_cs_n`` 20 ns later, while the toggle is still in the two
+       synchronising stages, and a shifter cleared by ``spi_cs_n`` would hand
+       the register file zeros or mixed bits.
+     - serious
+     - None needed. The write flag, address and data are loaded into holding
+       registers on the edge that flips the toggle, and only ``rst_n`` resets
+       them. The specification now states it.
+     - ``spi`` (``spi_cs_n`` raised at the earliest edge, swept over 16 clock
+       phases, every value read back)
+   * - S3
+     - The host resets the receiver during shot 10 and releases it during
+       shot 13. The chip counts the host's shot 14 as its shot 11 and sends
+       the wrong row, and every later row stays three off. A BIST run or a
+       lost marker does the same, and nothing short of ``rst_n`` realigns
+       them.
+     - serious
+     - ``SHOT_COUNT`` can be written. The next shot takes the written number,
+       and the host writes it after a receiver reset, a BIST run or a shot
+       error.
+     - ``review`` (receiver reset and BIST, rows told apart by their ranges)
+   * - S4
+     - With ascending rows, row 31 closes at the end of one shot and row 0 at
+       the start of the next. Row 0 then leaves about 90 core cycles after its
+       usual offset, behind row 31's queue, and a host that takes each row at
+       a fixed offset reads row 31's beats.
+     - moderate
+     - Shot s closes row 31 - (s mod 32). Two closing rows are then at least
+       31 row times apart, so no row queues behind another, and the result
+       FIFO holds 32.
+     - ``workload`` (column 0 latency of every row), ``stress`` (60 MHz, no
+       result lost)
+   * - S5
+     - The plan defines the window centre for three valid estimates and for
+       none. Row 0 and column 0 never have more than two. At a depth edge
+       with own 4,000, up 6,000 and w = 300, the outcome for a time of 4,000,
+       5,000 or 6,000 depends on which reading of a median of two is taken.
+     - moderate
+     - None needed. An input that is not valid is replaced by the new time,
+       so with two valid inputs a time is kept when it lies within w of the
+       interval between them. The specification now says so.
+     - ``review`` (pixel (5, 0), times 3,600 to 6,400)

@@ -136,9 +136,12 @@ beats on consecutive ``res_clk`` cycles, with ``res_valid`` high on both.
      - 10:0
      - background: mean detection gap, unsigned 7.4 fixed point
 
-Results of a row leave in column order. Shot ``s`` sends row ``s mod 32``; a
-pixel that was not received in that shot gives no result. The host aligns each
-row with its own shot counter at a fixed offset. Between results
+Results of a row leave in column order. Shot ``s`` sends row
+``31 - (s mod 32)``; a pixel that was not received in that shot gives no
+result. The host aligns each row with its own shot counter at a fixed offset
+from the row's pixels, which is the same for every row. After a receiver
+reset, a BIST run or a short or long shot, the host sets the chip's count with
+``SHOT_COUNT``. Between results
 ``res_valid`` is low and ``res_d`` holds 0.
 
 SPI frame
@@ -148,7 +151,9 @@ SPI runs in mode 0: the host drives ``spi_mosi`` and samples ``spi_miso`` on
 rising edges of ``spi_sclk``, and the chip changes ``spi_miso`` after rising
 edges. Each frame starts with ``spi_cs_n`` falling, at least 20 ns before the
 first rising edge, and ends with ``spi_cs_n`` rising, which must stay high for
-40 ns. Bits are sent most significant first.
+40 ns. ``spi_cs_n`` may rise as early as the falling edge of ``spi_sclk`` that
+follows the last rising edge of the frame. Bits are sent most significant
+first.
 
 .. list-table:: Frames
    :header-rows: 1
@@ -189,7 +194,7 @@ an address that is not listed returns 0; a write to it is ignored.
    * - 0x00
      - ID
      - R
-     - 0x0F01
+     - 0x0F02
      - design identifier
    * - 0x01
      - CONTROL
@@ -226,15 +231,23 @@ an address that is not listed returns 0; a write to it is ignored.
      - busy count of the last completed shot
    * - 0x07
      - SHOT_COUNT
-     - R
+     - RW
      - 0x0000
-     - shots started since ``rst_n``, modulo 65,536
+     - number that the next shot takes: shots started since ``rst_n`` or since
+       the last write, plus the value written, modulo 65,536; shot ``s``
+       closes row ``31 - (s mod 32)``
    * - 0x08
      - BIST_FAIL
      - R
      - 0x0000
      - bits 11:0: fail bit of ring_a0 to ring_a3, ring_b0 to ring_b3,
        state_a_lo, state_a_hi, state_b_lo, state_b_hi
+   * - 0x09
+     - REJECT_LIMIT
+     - RW
+     - 0x0004
+     - bits 3:0, consecutive rejected hits after which a pixel keeps its next
+       hit whatever the window test gives; 0 keeps every hit
    * - 0x10 to 0x1F
      - HIST_0 to HIST_15
      - R
@@ -249,9 +262,13 @@ Requests that meet
 
    * - requests
      - outcome
-   * - SPI write of a WINDOW register while a shot is in progress
+   * - SPI write of a WINDOW register or REJECT_LIMIT while a shot is in
+       progress
      - the shot keeps the values copied at its pixel 0; the new value applies
        from the next shot
+   * - SPI write of SHOT_COUNT in the cycle a shot starts
+     - the starting shot takes the written number, and SHOT_COUNT reads that
+       number plus 1
    * - STATUS write 1 to clear in the cycle an event sets the same bit
      - the bit stays set
    * - SPI read of a HIST register in the cycle the snapshot is renewed

@@ -67,7 +67,15 @@ pixel reads its ring before the earlier write-back. These held cycles count in
 the new shot's busy count.
 
 The shot counter ``s`` counts shots started since the last ``rst_n``, the
-first being shot 0. It is not cleared by a receiver reset.
+first being shot 0. It is not cleared by a receiver reset. Shot ``s`` closes row
+``31 - (s mod 32)`` (see Results), and the host, which counts its own shots,
+expects that row. Shots that the chip does not see, during a receiver reset or
+a BIST run or through a lost marker, put the two counts out of step. The host
+then writes ``SHOT_COUNT`` with the number of the next shot that it will send,
+and that shot takes this number when its marker arrives. A write that lands in
+the cycle in which a shot starts gives that shot the written number. The host
+either writes while the receiver is held in reset or keeps the write at least
+1 us away from a marker.
 
 Two-phase issue
 ---------------
@@ -94,10 +102,8 @@ waits for its phase slot because the FIFO had run empty waits for the link and
 is not counted. The count of the last completed shot is read in
 ``SHOT_CYCLES``. It is 1,024 for a complete shot with no stall, and is taken
 when the 1,024th pixel issues. A short shot's count is taken when the next shot
-starts. The limit is
-1,100 cycles, which the core meets up to a sensor clock of 60 MHz; at 50 MHz
-the core is idle for 17% of each shot. The result FIFO limits the sensor clock
-to about 56 MHz at the row 31 to row 0 wrap (see Results).
+starts. The limit is 1,100 cycles, which the core meets up to a sensor clock of
+60 MHz; at 50 MHz the core is idle for 17% of each shot.
 
 Pixel state
 -----------
@@ -130,7 +136,12 @@ port B writes it back later in the same shot.
      - gap
      - shots without a hit since the last hit, saturating at 126
    * - lo
-     - 31:26
+     - 29:26
+     - rejects
+     - hits rejected by the window test since the last kept time, saturating
+       at 15
+   * - lo
+     - 31:30
      - (zero)
      - written as 0, not read
    * - hi
@@ -143,7 +154,7 @@ port B writes it back later in the same shot.
      - written as 0, not read
 
 The empty state word has ``est = 0``, ``est_valid = 0``, ``head = 0``,
-``gap = 0`` and ``mean_gap = 16`` (a gap of 1.0).
+``gap = 0``, ``rejects = 0`` and ``mean_gap = 16`` (a gap of 1.0).
 
 Row map
 -------
@@ -179,18 +190,36 @@ with ``mean_gap`` as read from the state word. The bounds are
 ``lo = max(t - w, 0)`` and ``hi = min(t + w, 16383)``, computed without
 wrapping. The time is kept when ``lo <= m <= hi``. A kept time becomes the new
 estimate (``est = t``, ``est_valid = 1``) and the pixel's survivor; otherwise the
-estimate is unchanged. With one valid input or none the time is always kept.
-A pixel without a hit keeps its estimate and has no survivor.
+estimate is unchanged. A pixel without a hit keeps its estimate and has no
+survivor.
 
-The window registers are copied into a working set when pixel 0 of a shot
-enters the censor unit, two cycles after it issues, so every pixel of a shot
-uses the same values.
+With one valid input or none the time is always kept. With two, ``m`` is ``t``
+when ``t`` lies between them and otherwise the nearer of the two, so the time
+is kept when it lies within ``w`` of the interval that the two estimates span.
+Pixels in row 0 and column 0 have at most two valid inputs in every shot, and
+pixel (0, 0) at most one.
 
-Only the left input is produced in the cycle before it is needed. One stage
-ahead of the loop computes ``w``, ``lo`` and ``hi``, the order of own and up
-after replacement, and whether each of them lies inside ``[lo, hi]``. The loop
-stage then compares the left estimate against own, up, ``lo`` and ``hi``,
-selects which of the three is the median and takes that input's inside bit.
+Reacquisition. When the scene moves, a pixel and its neighbours can all hold
+the old range, so the median stays there and every new time is rejected while
+hits keep arriving. The ``rejects`` field counts the hits rejected since the
+last kept time. A hit is kept whatever the window test gives when ``rejects``
+is at least ``REJECT_LIMIT`` (4 after reset), and ``rejects`` then restarts at
+0. A rejected hit adds one to ``rejects``, saturating at 15, and a shot without
+a hit leaves it unchanged. The ring update of a time kept this way still uses
+``[lo, hi]`` around the new time, so the survivors of the old range leave the
+ring at once. With ``REJECT_LIMIT = 0`` every hit is kept.
+
+The window registers and ``REJECT_LIMIT`` are copied into a working set when
+pixel 0 of a shot enters the censor unit, two cycles after it issues, so every
+pixel of a shot uses the same values.
+
+Only the left input is produced in the cycle before it is needed. The stages
+ahead of the loop compute ``w``, ``lo`` and ``hi``, the order of own and up
+after replacement, whether each of them lies inside ``[lo, hi]`` and whether
+``rejects`` has reached the limit. The loop stage then compares the left
+estimate against own, up, ``lo`` and ``hi``, selects which of the three is the
+median and takes that input's inside bit, or keeps the time when the limit was
+reached.
 
 Gap and rate
 ------------
@@ -244,22 +273,23 @@ and count of its four entries; ``ring_sum`` adds the four of a group.
 Results
 -------
 
-Shot ``s`` closes row ``s mod 32``. Each pixel of the closing row gives one
-result when it passes the pipeline, in column order:
+Shot ``s`` closes row ``31 - (s mod 32)``, so the rows close in descending
+order. Each pixel of the closing row gives one result when it passes the
+pipeline, in column order:
 
 - range ``= floor(sum / count)``, or 0 when the count is 0;
 - confidence, the survivor count;
 - background, the pixel's ``mean_gap`` after this shot's update.
 
 A result leaves as two beats on ``res_d`` at 60 MHz with ``res_valid`` high
-(see the interface specification, Result port). The result FIFO holds 48
-results. A row's 32 results arrive in 320 ns at 50 MHz and leave in 1.07 us, so
-up to 22 wait. At the wrap, row 31 closes at the end of one shot and row 0 at
-the start of the next: 64 results arrive in 640 ns while 19 leave, so up to 46
-wait and row 0 leaves up to 90 core cycles later than another row would. The
-wrap fills the FIFO faster as the sensor clock rises: at 58 MHz one result
-more arrives than the FIFO holds, and it is dropped with ``tx_overflow`` set.
-The result port therefore holds the wrap up to a sensor clock of about 56 MHz.
+(see the interface specification, Result port). A row's 32 results arrive in
+320 ns at 50 MHz and leave in 1.07 us, so up to 22 wait, and 24 at a sensor
+clock of 60 MHz. The result FIFO holds 32. The descending order puts at least
+31 row times (9.9 us at 50 MHz) between the starts of two closing rows, so a
+row never queues behind the one before it, and every row leaves at the same
+offset from its own pixels. An ascending order would close row 31 at the end of
+one shot and row 0 at the start of the next, and row 0 would leave about 90
+core cycles late.
 
 Latency
 -------
@@ -267,8 +297,7 @@ Latency
 The latency of a result is counted from the ``sen_clk`` falling edge that
 carries the last beat of the pixel's word to the rising edge of ``res_clk`` that
 launches the pixel's first beat, at the pads. It holds for a result that does
-not queue behind others, which is column 0 of every row but row 0 after the
-wrap. The limit is 28 core cycles (233.3 ns) at the slow corner.
+not queue behind others, which is column 0 of every row. The limit is 28 core cycles (233.3 ns) at the slow corner.
 
 .. list-table:: Latency walk, slow corner
    :header-rows: 1
@@ -404,6 +433,16 @@ The receiver reset leaves the censor pipeline, ring, result FIFO and registers
 alone: pixels already issued complete normally, and results already queued
 leave. In test mode every asynchronous reset pin is driven from ``rst_n``
 through a multiplexer, and the receiver and ``spi_cs_n`` resets are gated off.
+
+An SPI request crosses into ``clk_core`` as a toggle, which passes two
+synchronising stages, so the register file acts on it two to three core cycles
+later. By then the host may already have raised ``spi_cs_n`` and cleared the
+shifter. The write flag, address and data of a request are therefore loaded
+into holding registers on the rising edge that flips the toggle (the 8th edge
+of a read, the 24th of a write), and only ``rst_n`` resets them. They change
+again no earlier than the 8th rising edge of the next frame, which comes at
+least 40 ns of ``spi_cs_n`` high and 20 ns of lead time later, well after the
+core has taken the request.
 
 Memory BIST
 -----------
