@@ -15,6 +15,7 @@ module censor #(
   input  logic [13:0] window_min,
   input  logic [13:0] window_max,
   input  logic [7:0]  window_step,
+  input  logic [3:0]  reject_limit,
 
   input  logic [31:0] state_a_lo,
   input  logic [31:0] state_a_hi,
@@ -60,6 +61,7 @@ module censor #(
   localparam logic [13:0] TIME_MAX = 14'h3FFF;
   localparam logic [10:0] EMPTY_MEAN_GAP = 11'd16;
   localparam logic [6:0] GAP_LIMIT = 7'd126;
+  localparam logic [3:0] REJECTS_MAX = 4'd15;
 
   // state sram wait, two cycles
   logic        s2_valid;
@@ -81,6 +83,7 @@ module censor #(
   logic [13:0] window_min_q;
   logic [13:0] window_max_q;
   logic [7:0]  window_step_q;
+  logic [3:0]  reject_limit_q;
   logic [17:0] clamp_limit_q;
   logic        clamp_always_q;
   logic [13:0] fresh_width_q;
@@ -125,6 +128,7 @@ module censor #(
       window_min_q <= window_min;
       window_max_q <= window_max;
       window_step_q <= window_step;
+      reject_limit_q <= reject_limit;
       clamp_limit_q <= {window_span[13:0], 4'hF};
       clamp_always_q <= window_span[14];
       fresh_width_q <= (fresh_sum > {1'b0, window_max}) ? window_max : fresh_sum[13:0];
@@ -139,6 +143,8 @@ module censor #(
   logic [3:0]  head;
   logic [6:0]  gap;
   logic [10:0] mean_gap;
+  logic [3:0]  rejects;
+  logic        force_keep;
   logic [18:0] product;
   logic        clamp;
   logic [13:0] width_state;
@@ -152,6 +158,12 @@ module censor #(
   assign head = s3_fresh ? 4'd0 : state_lo[18:15];
   assign gap = s3_fresh ? 7'd0 : state_lo[25:19];
   assign mean_gap = s3_fresh ? EMPTY_MEAN_GAP : state_hi[10:0];
+  assign rejects = s3_fresh ? 4'd0 : state_lo[29:26];
+
+  // reacquisition
+  // the limit is compared in this stage, the first that pixel 0 reaches after the copy, so that
+  // the last pixel of the shot before never sees the new limit
+  assign force_keep = rejects >= reject_limit_q;
 
   // window_min + (product >> 4) exceeds window_max exactly when the product exceeds
   // 16 (window_max - window_min) + 15
@@ -172,6 +184,8 @@ module censor #(
   logic [3:0]  c1_head;
   logic [6:0]  c1_gap;
   logic [10:0] c1_mean_gap;
+  logic [3:0]  c1_rejects;
+  logic        c1_force_keep;
   logic [13:0] c1_width;
   logic [13:0] c1_up_est;
   logic        c1_up_valid;
@@ -196,6 +210,8 @@ module censor #(
     c1_head <= head;
     c1_gap <= gap;
     c1_mean_gap <= mean_gap;
+    c1_rejects <= rejects;
+    c1_force_keep <= force_keep;
     c1_width <= width;
     c1_up_est <= up_est;
     c1_up_valid <= up_valid;
@@ -238,7 +254,7 @@ module censor #(
   assign time_below = own_first ? (c1_time <= own_value) : (c1_time <= up_value);
   assign time_above = own_first ? (c1_time >= up_value) : (c1_time >= own_value);
 
-  // gap and rate update, independent of the window
+  // gap, rate and reject count updates, independent of the window
   logic [7:0]         gap_count;
   logic [12:0]        gap_target;
   logic signed [12:0] gap_delta;
@@ -246,6 +262,7 @@ module censor #(
   logic [10:0]        mean_gap_hit;
   logic [6:0]         gap_next;
   logic [10:0]        mean_gap_next;
+  logic [3:0]         rejects_next;
   logic [3:0]         head_inc;
   logic [3:0]         bin;
 
@@ -257,6 +274,7 @@ module censor #(
 
   assign gap_next = c1_hit ? 7'd0 : ((c1_gap >= GAP_LIMIT) ? GAP_LIMIT : c1_gap + 7'd1);
   assign mean_gap_next = c1_hit ? mean_gap_hit : c1_mean_gap;
+  assign rejects_next = (c1_hit && (c1_rejects != REJECTS_MAX)) ? c1_rejects + 4'd1 : c1_rejects;
   assign head_inc = (c1_head == LAST_SLOT) ? 4'd0 : c1_head + 4'd1;
   assign bin = (c1_gap > 7'd15) ? 4'd15 : c1_gap[3:0];
 
@@ -273,6 +291,8 @@ module censor #(
   logic [3:0]  c2_head_inc;
   logic [6:0]  c2_gap_next;
   logic [10:0] c2_mean_gap_next;
+  logic [3:0]  c2_rejects_next;
+  logic        c2_force_keep;
   logic [3:0]  c2_bin;
   logic [13:0] c2_lo;
   logic [13:0] c2_hi;
@@ -304,6 +324,8 @@ module censor #(
     c2_head_inc <= head_inc;
     c2_gap_next <= gap_next;
     c2_mean_gap_next <= mean_gap_next;
+    c2_rejects_next <= rejects_next;
+    c2_force_keep <= c1_force_keep;
     c2_bin <= bin;
     c2_lo <= lo;
     c2_hi <= hi;
@@ -331,7 +353,7 @@ module censor #(
 
   assign median_left = left_below ? c2_low_inside : (left_above ? c2_high_inside : left_inside);
   assign median_time = c2_time_below ? c2_low_inside : (c2_time_above ? c2_high_inside : 1'b1);
-  assign keep = c2_hit && (use_left ? median_left : median_time);
+  assign keep = c2_hit && (c2_force_keep || (use_left ? median_left : median_time));
 
   logic [4:0]  new_row;
   logic [13:0] c3_time;
@@ -340,6 +362,7 @@ module censor #(
   logic [3:0]  c3_head;
   logic [6:0]  c3_gap;
   logic [10:0] c3_mean_gap;
+  logic [3:0]  c3_rejects;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -365,6 +388,7 @@ module censor #(
     c3_head <= keep ? c2_head_inc : c2_head;
     c3_gap <= c2_gap_next;
     c3_mean_gap <= c2_mean_gap_next;
+    c3_rejects <= keep ? 4'd0 : c2_rejects_next;
     new_row <= c2_row;
     new_column <= c2_column;
     survivor_keep <= keep;
@@ -376,7 +400,7 @@ module censor #(
   // state write-back, five cycles after the read
   assign new_valid = state_write_a || state_write_b;
   assign state_write_addr = {new_row, new_column[4:1]};
-  assign state_wdata_lo = {6'd0, c3_gap, c3_head, new_est_valid, new_est};
+  assign state_wdata_lo = {2'd0, c3_rejects, c3_gap, c3_head, new_est_valid, new_est};
   assign state_wdata_hi = {21'd0, c3_mean_gap};
   assign row_done = new_valid && (new_column == 5'd31);
   assign row_done_index = new_row;

@@ -33,7 +33,9 @@ module issue (
   output logic        evt_short_shot,
   output logic        evt_long_shot,
   output logic [15:0] shot_cycles,
-  output logic [15:0] shot_count
+  output logic [15:0] shot_count,
+  input  logic        shot_count_load,
+  input  logic [15:0] shot_count_value
 );
 
   localparam logic [8:0] LAST_PAIR = 9'd511;
@@ -74,6 +76,7 @@ module issue (
   logic odd_issue;
   logic [8:0] pair_addr;
   logic [4:0] pair_row;
+  logic [15:0] shot_number;
   logic [4:0] closing_row;
 
   assign guard = pair_start && open_q && (10'(quiet_q) >= {pair_index_q, 1'b0});
@@ -85,7 +88,10 @@ module issue (
 
   assign pair_addr = pair_start ? 9'd0 : pair_index_q;
   assign pair_row = pair_addr[8:4];
-  assign closing_row = pair_start ? shot_count[4:0] : closing_row_q;
+
+  // a SHOT_COUNT write numbers the next shot, also one that starts in the same cycle
+  assign shot_number = shot_count_load ? shot_count_value : shot_count;
+  assign closing_row = pair_start ? ~shot_number[4:0] : closing_row_q;
 
   // shot and pair counters
   always_ff @(posedge clk or negedge rst_n) begin
@@ -94,18 +100,26 @@ module issue (
       long_seen_q <= 1'b0;
       pair_index_q <= 9'd0;
       closing_row_q <= 5'd0;
-      shot_count <= 16'd0;
     end else if (start) begin
       open_q <= 1'b1;
       long_seen_q <= 1'b0;
       pair_index_q <= 9'd1;
-      closing_row_q <= shot_count[4:0];
-      shot_count <= shot_count + 16'd1;
+      closing_row_q <= ~shot_number[4:0];
     end else if (accept) begin
       open_q <= (pair_index_q != LAST_PAIR);
       pair_index_q <= pair_index_q + 9'd1;
     end else if (take) begin
       long_seen_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shot_count <= 16'd0;
+    end else if (start) begin
+      shot_count <= shot_number + 16'd1;
+    end else if (shot_count_load) begin
+      shot_count <= shot_count_value;
     end
   end
 

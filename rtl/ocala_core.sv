@@ -138,6 +138,8 @@ module ocala_core #(
   logic        evt_long_shot;
   logic [15:0] shot_cycles;
   logic [15:0] shot_count;
+  logic        shot_count_load;
+  logic [15:0] shot_count_value;
 
   // the marker bits stay in the receiver
   issue u_issue (
@@ -169,13 +171,16 @@ module ocala_core #(
     .evt_short_shot        (evt_short_shot),
     .evt_long_shot         (evt_long_shot),
     .shot_cycles           (shot_cycles),
-    .shot_count            (shot_count)
+    .shot_count            (shot_count),
+    .shot_count_load       (shot_count_load),
+    .shot_count_value      (shot_count_value)
   );
 
   // censor and row buffers
   logic [13:0] window_min;
   logic [13:0] window_max;
   logic [7:0]  window_step;
+  logic [3:0]  reject_limit;
   logic [31:0] state_a_lo_rdata;
   logic [31:0] state_a_hi_rdata;
   logic [31:0] state_b_lo_rdata;
@@ -222,6 +227,7 @@ module ocala_core #(
     .window_min       (window_min),
     .window_max       (window_max),
     .window_step      (window_step),
+    .reject_limit     (reject_limit),
     .state_a_lo       (state_a_lo_rdata),
     .state_a_hi       (state_a_hi_rdata),
     .state_b_lo       (state_b_lo_rdata),
@@ -871,31 +877,34 @@ module ocala_core #(
   );
 
   regs u_regs (
-    .clk             (clk_g[3]),
-    .rst_n           (core_rst_n),
-    .req_toggle      (req_toggle),
-    .req_write       (req_write),
-    .req_addr        (req_addr),
-    .req_wdata       (req_wdata),
-    .ack_toggle      (ack_toggle),
-    .ack_rdata       (ack_rdata),
-    .rx_hold         (rx_hold),
-    .bist_start      (bist_start),
-    .hist_hold       (hist_hold),
-    .window_min      (window_min),
-    .window_max      (window_max),
-    .window_step     (window_step),
-    .evt_short_shot  (evt_short_shot),
-    .evt_long_shot   (evt_long_shot),
-    .evt_rx_overflow (evt_rx_overflow),
-    .evt_tx_overflow (evt_tx_overflow),
-    .shot_cycles     (shot_cycles),
-    .shot_count      (shot_count),
-    .bist_busy       (bist_busy),
-    .bist_done       (bist_done),
-    .bist_fail_map   (bist_fail_map),
-    .hist_index      (hist_index),
-    .hist_count      (hist_count)
+    .clk              (clk_g[3]),
+    .rst_n            (core_rst_n),
+    .req_toggle       (req_toggle),
+    .req_write        (req_write),
+    .req_addr         (req_addr),
+    .req_wdata        (req_wdata),
+    .ack_toggle       (ack_toggle),
+    .ack_rdata        (ack_rdata),
+    .rx_hold          (rx_hold),
+    .bist_start       (bist_start),
+    .hist_hold        (hist_hold),
+    .window_min       (window_min),
+    .window_max       (window_max),
+    .window_step      (window_step),
+    .reject_limit     (reject_limit),
+    .evt_short_shot   (evt_short_shot),
+    .evt_long_shot    (evt_long_shot),
+    .evt_rx_overflow  (evt_rx_overflow),
+    .evt_tx_overflow  (evt_tx_overflow),
+    .shot_cycles      (shot_cycles),
+    .shot_count       (shot_count),
+    .shot_count_load  (shot_count_load),
+    .shot_count_value (shot_count_value),
+    .bist_busy        (bist_busy),
+    .bist_done        (bist_done),
+    .bist_fail_map    (bist_fail_map),
+    .hist_index       (hist_index),
+    .hist_count       (hist_count)
   );
 
   mbist u_mbist (

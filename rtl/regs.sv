@@ -5,9 +5,7 @@ module regs (
   input  logic        req_toggle,
   input  logic        req_write,
   input  logic [6:0]  req_addr,
-  // verilator lint_off UNUSEDSIGNAL
   input  logic [15:0] req_wdata,
-  // verilator lint_on UNUSEDSIGNAL
   output logic        ack_toggle,
   output logic [15:0] ack_rdata,
 
@@ -17,6 +15,7 @@ module regs (
   output logic [13:0] window_min,
   output logic [13:0] window_max,
   output logic [7:0]  window_step,
+  output logic [3:0]  reject_limit,
 
   input  logic        evt_short_shot,
   input  logic        evt_long_shot,
@@ -24,6 +23,8 @@ module regs (
   input  logic        evt_tx_overflow,
   input  logic [15:0] shot_cycles,
   input  logic [15:0] shot_count,
+  output logic        shot_count_load,
+  output logic [15:0] shot_count_value,
 
   input  logic        bist_busy,
   input  logic        bist_done,
@@ -33,16 +34,17 @@ module regs (
   input  logic [15:0] hist_count
 );
 
-  localparam logic [6:0] ADDR_ID          = 7'h00;
-  localparam logic [6:0] ADDR_CONTROL     = 7'h01;
-  localparam logic [6:0] ADDR_STATUS      = 7'h02;
-  localparam logic [6:0] ADDR_WINDOW_MIN  = 7'h03;
-  localparam logic [6:0] ADDR_WINDOW_MAX  = 7'h04;
-  localparam logic [6:0] ADDR_WINDOW_STEP = 7'h05;
-  localparam logic [6:0] ADDR_SHOT_CYCLES = 7'h06;
-  localparam logic [6:0] ADDR_SHOT_COUNT  = 7'h07;
-  localparam logic [6:0] ADDR_BIST_FAIL   = 7'h08;
-  localparam logic [15:0] DESIGN_ID       = 16'h0F01;
+  localparam logic [6:0] ADDR_ID           = 7'h00;
+  localparam logic [6:0] ADDR_CONTROL      = 7'h01;
+  localparam logic [6:0] ADDR_STATUS       = 7'h02;
+  localparam logic [6:0] ADDR_WINDOW_MIN   = 7'h03;
+  localparam logic [6:0] ADDR_WINDOW_MAX   = 7'h04;
+  localparam logic [6:0] ADDR_WINDOW_STEP  = 7'h05;
+  localparam logic [6:0] ADDR_SHOT_CYCLES  = 7'h06;
+  localparam logic [6:0] ADDR_SHOT_COUNT   = 7'h07;
+  localparam logic [6:0] ADDR_BIST_FAIL    = 7'h08;
+  localparam logic [6:0] ADDR_REJECT_LIMIT = 7'h09;
+  localparam logic [15:0] DESIGN_ID        = 16'h0F02;
 
   logic        req_sync;
   logic        req_seen_q;
@@ -93,12 +95,13 @@ module regs (
     end
   end
 
-  // window
+  // window and reject limit
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       window_min <= 14'h0020;
       window_max <= 14'h0400;
       window_step <= 8'h08;
+      reject_limit <= 4'h4;
     end else if (write) begin
       if (req_addr == ADDR_WINDOW_MIN) begin
         window_min <= req_wdata[13:0];
@@ -109,6 +112,26 @@ module regs (
       if (req_addr == ADDR_WINDOW_STEP) begin
         window_step <= req_wdata[7:0];
       end
+      if (req_addr == ADDR_REJECT_LIMIT) begin
+        reject_limit <= req_wdata[3:0];
+      end
+    end
+  end
+
+  // shot number for issue
+  // the written value is held here, since the SPI request words are qualified only into the
+  // register file, and issue takes it with the load pulse one cycle after the write
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shot_count_load <= 1'b0;
+    end else begin
+      shot_count_load <= write && (req_addr == ADDR_SHOT_COUNT);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write && (req_addr == ADDR_SHOT_COUNT)) begin
+      shot_count_value <= req_wdata;
     end
   end
 
@@ -135,16 +158,17 @@ module regs (
       read_value = hist_count;
     end else begin
       case (req_addr)
-        ADDR_ID:          read_value = DESIGN_ID;
-        ADDR_CONTROL:     read_value = {13'd0, hist_hold, bist_busy, rx_reset_q};
-        ADDR_STATUS:      read_value = {10'd0, status_q};
-        ADDR_WINDOW_MIN:  read_value = {2'd0, window_min};
-        ADDR_WINDOW_MAX:  read_value = {2'd0, window_max};
-        ADDR_WINDOW_STEP: read_value = {8'd0, window_step};
-        ADDR_SHOT_CYCLES: read_value = shot_cycles;
-        ADDR_SHOT_COUNT:  read_value = shot_count;
-        ADDR_BIST_FAIL:   read_value = {4'd0, bist_fail_map};
-        default:          read_value = 16'd0;
+        ADDR_ID:           read_value = DESIGN_ID;
+        ADDR_CONTROL:      read_value = {13'd0, hist_hold, bist_busy, rx_reset_q};
+        ADDR_STATUS:       read_value = {10'd0, status_q};
+        ADDR_WINDOW_MIN:   read_value = {2'd0, window_min};
+        ADDR_WINDOW_MAX:   read_value = {2'd0, window_max};
+        ADDR_WINDOW_STEP:  read_value = {8'd0, window_step};
+        ADDR_SHOT_CYCLES:  read_value = shot_cycles;
+        ADDR_SHOT_COUNT:   read_value = shot_count;
+        ADDR_BIST_FAIL:    read_value = {4'd0, bist_fail_map};
+        ADDR_REJECT_LIMIT: read_value = {12'd0, reject_limit};
+        default:           read_value = 16'd0;
       endcase
     end
   end

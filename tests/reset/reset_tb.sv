@@ -39,7 +39,7 @@ module reset_tb;
   );
 
   localparam int PAIRS = 512;
-  localparam logic [15:0] DESIGN_ID = 16'h0F01;
+  localparam logic [15:0] DESIGN_ID = 16'h0F02;
 
   int errors = 0;
   bit watching = 0;
@@ -138,7 +138,7 @@ module reset_tb;
       send_pair(hit(0), hit(1));
     repeat (400) @(posedge clk);
 
-    // rows 0 and 1 close in shots 0 and 1, 32 results of two beats each
+    // rows 31 and 30 close in shots 0 and 1, 32 results of two beats each
     if (beats != 128)
       fail($sformatf("%0d result beats, expected 128", beats));
     if (row_starts != 2)
