@@ -45,6 +45,15 @@ Each of the scripts behind ``make signoff`` was run once on a damaged copy:
   failed with 11 of 12 orientations as planned.
 
 Not yet tried on a bad input: the macro legality and supply-pin parts of the
-placement checks. A weakness found by reading: scripts/seal_fill.py ends with
-``raise SystemExit`` when it finds no seal ring, which KLayout takes as exit 0,
-so a missing seal ring would not stop the gds step.
+placement checks.
+
+Fill without a seal ring
+------------------------
+
+scripts/seal_fill.py ended with ``raise SystemExit`` when it found no seal
+ring, and KLayout took that as exit status 0 without writing the output, so a
+missing seal ring would not have stopped the gds step. It now raises a
+``RuntimeError``. Run on a GDS that holds one Activ box and no seal ring::
+
+    ERROR: RuntimeError: no seal ring in empty.gds
+    exit status 1

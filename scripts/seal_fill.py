@@ -59,8 +59,9 @@ pad_cells = {instance.cell for instance in pad_ring}
 # Activ keeps 4.9 um from the ring, so every fill stays 6 um inside it.
 seal = shapes(39, 0)
 inside = seal.holes().sized(-um(6.0))
+# KLayout ends with status 0 on SystemExit with a message, so the error is raised
 if inside.is_empty():
-    raise SystemExit("no seal ring in " + input)
+    raise RuntimeError("no seal ring in " + input)
 print("area inside the seal ring %.0f um2" % (inside.area() * dbu * dbu))
 
 macro_keepout = boxes(macros, 1.0)
