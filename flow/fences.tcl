@@ -11,11 +11,18 @@ foreach region [$block getRegions] {
 
 # Cells that placement and repair add join the fence they stand in, and
 # leave one they were put in elsewhere, since legalizing would drag them
-# across the die. The cells of the RTL stay in their own fences.
+# across the die. The cells of the RTL stay in their own fences. Tie cells
+# that repair rebuilds after placement take their load's name, and are sorted
+# like added cells: left out, those under an SRAM's pins were pushed out of
+# the fence into the corridor and overflowed it with their nets.
 proc sort_fences {fences} {
   set moved 0
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isCore] || [string match "u_core.*" [$inst getName]]} {
+    set master [$inst getMaster]
+    if {![$master isCore]} {
+      continue
+    }
+    if {[string match "u_core.*" [$inst getName]] && ![string match sg13g2_tie* [$master getName]]} {
       continue
     }
     lassign [$inst getLocation] x y
