@@ -50,6 +50,7 @@ ir-drop: activity-workload activity-scan
 	python3 scripts/ir_summary.py $(CHECK_DIR)/ir
 
 # from sources to a verdict
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run's figures.
 # Sign-off runs in the background while the own checks run, and each own
 # check keeps going after another fails, so that the summary has them all.
 signoff:
@@ -57,7 +58,7 @@ signoff:
 	$(MAKE) --no-print-directory place $(LAYOUT_TARGET)
 	rm -rf $(CHECK_DIR)
 	mkdir -p $(CHECK_DIR)
-	{ signoff run signoff/ocala_fpr.toml -D stage=$(SIGNOFF_STAGE) --out $(SIGNOFF_OUT) \
+	{ signoff run signoff/ocala_fpr.toml -D stage=$(SIGNOFF_STAGE) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
 	    > $(CHECK_DIR)/signoff.log 2>&1; echo $$? > $(CHECK_DIR)/signoff.status; } & \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check > $(CHECK_DIR)/$$check.log 2>&1; \
