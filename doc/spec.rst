@@ -492,8 +492,12 @@ core edge: the outer strip (ring_a0, ring_a1, pins facing down), a slice channel
 of about 150 um with group A's four ring slices, the middle strip (ring_a2,
 ring_a3, pins facing up into the same channel), then back to back with it the
 inner strip (state_a_lo, state_a_hi, pins facing down onto the spine). The
-south half mirrors this for group B. A gap of about 100 um at the centre line of
-every strip forms a vertical corridor for the slice buses and the clock trunk.
+south half mirrors this for group B. A gap of 100 to 120 um at the centre line
+of every strip forms a vertical corridor for the slice buses and the clock
+trunk. Its width, and a sideways shift of the field of up to 10 um, are chosen
+so that every TopMetal1 strap clears the SRAMs' side edges by at least 3 um,
+since a strap that overlaps a macro edge draws the macro's Metal5 straps out
+into the rows.
 The spine holds the receiver at its west end beside the sensor pads, issue,
 censor and the row buffers at the centre, ring_sum and result, and the result
 FIFO at its east end beside the result pads. SPI and the registers sit near the

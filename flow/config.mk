@@ -43,6 +43,10 @@ export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
 export MACRO_PLACE_HALO = 0 0
 export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/regions.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+# TopMetal1 straps, which the macro placement keeps off the SRAMs' side edges
+export TOP_STRAP_WIDTH = 8.0
+export TOP_STRAP_PITCH = 80.0
+export TOP_STRAP_OFFSET = 20.0
 export POST_PDN_TCL = $(FLOW_SCRIPTS)/pad_straps.tcl
 
 # placement

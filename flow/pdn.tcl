@@ -16,8 +16,8 @@ define_pdn_grid -name core -voltage_domains CORE
 add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths {12.0 12.0} \
   -spacings {4.0 4.0} -core_offsets {5.0 5.0} -starts_with GROUND -connect_to_pads
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
-add_pdn_stripe -grid core -layer TopMetal1 -width 8.0 -pitch 80.0 -offset 20.0 \
-  -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal1 -width $::env(TOP_STRAP_WIDTH) \
+  -pitch $::env(TOP_STRAP_PITCH) -offset $::env(TOP_STRAP_OFFSET) -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width 8.0 -pitch 80.0 -offset 20.0 \
   -extend_to_core_ring
 # Each stack from a rail to a TopMetal1 strap holds four columns of cuts. At
