@@ -87,7 +87,8 @@
       "+test=reset_all",
       "+test=stress",
       "+test=memstart",
-      "+test=edges"
+      "+test=edges",
+      "+test=review"
     ],
     "timescale": "1ns/1ps"
   },

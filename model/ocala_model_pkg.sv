@@ -22,12 +22,15 @@ package ocala_model_pkg;
   localparam logic [6:0] ADDR_SHOT_CYCLES = 7'h06;
   localparam logic [6:0] ADDR_SHOT_COUNT = 7'h07;
   localparam logic [6:0] ADDR_BIST_FAIL = 7'h08;
+  localparam logic [6:0] ADDR_REJECT_LIMIT = 7'h09;
   localparam logic [6:0] ADDR_HIST = 7'h10;
 
-  localparam logic [15:0] ID_VALUE = 16'h0F01;
+  localparam logic [15:0] ID_VALUE = 16'h0F02;
   localparam int WINDOW_MIN_RESET = 'h0020;
   localparam int WINDOW_MAX_RESET = 'h0400;
   localparam int WINDOW_STEP_RESET = 'h0008;
+  localparam int REJECT_LIMIT_RESET = 4;
+  localparam int REJECTS_MAX = 15;
 
   // status and control bits
   localparam int STATUS_SHORT_SHOT = 0;
@@ -45,6 +48,7 @@ package ocala_model_pkg;
     bit est_valid;
     int head;
     int gap;
+    int rejects;
     int mean_gap;
   } pixel_state_t;
 
@@ -70,12 +74,18 @@ package ocala_model_pkg;
     return c;
   endfunction
 
+  // rows close in descending order
+  function automatic int closing_row(int shot);
+    return ROWS - 1 - shot % ROWS;
+  endfunction
+
   function automatic pixel_state_t empty_state();
     pixel_state_t state;
     state.est = 0;
     state.est_valid = 0;
     state.head = 0;
     state.gap = 0;
+    state.rejects = 0;
     state.mean_gap = MEAN_GAP_EMPTY;
     return state;
   endfunction
@@ -88,16 +98,18 @@ package ocala_model_pkg;
     int window_min;
     int window_max;
     int window_step;
+    int reject_limit;
     bit rx_reset_held;
     bit bist_running;
     bit hist_hold;
     logic [5:0] status;
     logic [11:0] bist_fail;
 
-    // working window set, copied at pixel 0
+    // working set, copied at pixel 0
     int work_min;
     int work_max;
     int work_step;
+    int work_limit;
 
     // sram contents and row map
     pixel_state_t state_mem [PIXELS];
@@ -127,6 +139,7 @@ package ocala_model_pkg;
     int hits;
     int misses;
     int kept;
+    int forced;
     int rejected;
     int dropped_pairs;
 
@@ -135,6 +148,7 @@ package ocala_model_pkg;
       hits = 0;
       misses = 0;
       kept = 0;
+      forced = 0;
       rejected = 0;
       dropped_pairs = 0;
       power_up();
@@ -148,6 +162,7 @@ package ocala_model_pkg;
         state_mem[p].est_valid = $urandom_range(1);
         state_mem[p].head = $urandom_range(RING_SLOTS - 1);
         state_mem[p].gap = $urandom_range(127);
+        state_mem[p].rejects = $urandom_range(REJECTS_MAX);
         state_mem[p].mean_gap = $urandom_range(2047);
         for (int j = 0; j < RING_SLOTS; j++) begin
           ring_mem[p][j].time_bins = $urandom_range(TIME_MAX);
@@ -160,9 +175,11 @@ package ocala_model_pkg;
       window_min = WINDOW_MIN_RESET;
       window_max = WINDOW_MAX_RESET;
       window_step = WINDOW_STEP_RESET;
+      reject_limit = REJECT_LIMIT_RESET;
       work_min = window_min;
       work_max = window_max;
       work_step = window_step;
+      work_limit = reject_limit;
       rx_reset_held = 0;
       bist_running = 0;
       hist_hold = 0;
@@ -224,6 +241,10 @@ package ocala_model_pkg;
           window_max = data[13:0];
         ADDR_WINDOW_STEP:
           window_step = data[7:0];
+        ADDR_SHOT_COUNT:
+          shot_count = data;
+        ADDR_REJECT_LIMIT:
+          reject_limit = data[3:0];
         default: ;
       endcase
     endfunction
@@ -251,6 +272,8 @@ package ocala_model_pkg;
           value = shot_count[15:0];
         ADDR_BIST_FAIL:
           value = {4'd0, bist_fail};
+        ADDR_REJECT_LIMIT:
+          value = reject_limit[15:0];
         default:
           if (addr >= ADDR_HIST && addr < ADDR_HIST + HIST_BINS) begin
             value = hist_snapshot[addr - ADDR_HIST][15:0];
@@ -294,11 +317,12 @@ package ocala_model_pkg;
       accepting = 1;
       shot_clean = 1;
       shot = shot_count;
-      shot_count++;
+      shot_count = (shot_count + 1) % 65536;
       pair_index = 0;
       work_min = window_min;
       work_max = window_max;
       work_step = window_step;
+      work_limit = reject_limit;
       foreach (new_valid[r, c])
         new_valid[r][c] = 0;
     endfunction
@@ -372,6 +396,16 @@ package ocala_model_pkg;
         hi = (t + width < TIME_MAX) ? t + width : TIME_MAX;
         keep = (lo <= centre) && (centre <= hi);
 
+        // reacquisition
+        if (!keep && state.rejects >= work_limit) begin
+          keep = 1;
+          forced++;
+        end
+        if (keep)
+          state.rejects = 0;
+        else if (state.rejects < REJECTS_MAX)
+          state.rejects++;
+
         // gap and rate
         g = state.gap + 1;
         hist_count[(g - 1 > HIST_BINS - 1) ? HIST_BINS - 1 : g - 1]++;
@@ -411,7 +445,7 @@ package ocala_model_pkg;
         row_map[row] = 1;
 
       // closing row result
-      if (row != shot % ROWS)
+      if (row != closing_row(shot))
         return;
       sum = 0;
       count = 0;

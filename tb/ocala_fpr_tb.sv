@@ -7,7 +7,21 @@ module ocala_fpr_tb;
   typedef struct {
     logic [15:0] word0;
     logic [15:0] word1;
+    int shot;
   } pair_t;
+
+  typedef struct {
+    int shot;
+    int number;
+    int first_pair;
+    realtime marker;
+  } sent_shot_t;
+
+  typedef struct {
+    realtime launch;
+    int first;
+    int length;
+  } row_record_t;
 
   typedef struct {
     int base;
@@ -29,6 +43,9 @@ module ocala_fpr_tb;
   localparam int RESULT_LOSSY = 1;
   localparam int RESULT_IGNORE = 2;
   localparam realtime MARKER_GUARD_NS = 100.0;
+  localparam realtime ROW_SEARCH_NS = 2000.0;
+  localparam int LATENCY_LIMIT = 28;
+  localparam int LATENCY_SPREAD = 3;
 
   logic clk = 0;
   logic rst_n = 1;
@@ -86,11 +103,15 @@ module ocala_fpr_tb;
   int result_mode = RESULT_STRICT;
   int results_checked = 0;
   int results_lost = 0;
-  bit latency_on = 0;
-  int latency_max = 0;
-  int latency_min = 1000;
-  int latency_samples = 0;
   int res_clk_edges = 0;
+
+  // host view: shots as sent, rows as received
+  realtime pair_time [$];
+  sent_shot_t sent_shots [$];
+  row_record_t row_log [$];
+  logic [15:0] beat0_log [$];
+  logic [15:0] beat1_log [$];
+  int host_count = 0;
 
   function automatic void fail(string message);
     errors++;
@@ -120,6 +141,7 @@ module ocala_fpr_tb;
   task automatic chip_reset(realtime length = 100.0);
     rst_n = 0;
     model.reset();
+    host_count = 0;
     result_mode = RESULT_STRICT;
     #(length - 1.0);
     if (res_valid !== 1'b0 || spi_miso !== 1'b0 || res_d !== 16'h0)
@@ -172,6 +194,16 @@ module ocala_fpr_tb;
 
   function automatic void pair_captured(pair_t captured);
     pairs_sent++;
+    pair_time.push_back($realtime);
+    if (captured.word0[15]) begin
+      sent_shot_t sent;
+      sent.shot = captured.shot;
+      sent.number = host_count;
+      sent.first_pair = pairs_sent - 1;
+      sent.marker = $realtime;
+      sent_shots.push_back(sent);
+      host_count = (host_count + 1) % 65536;
+    end
     if (!rst_n)
       return;
     if (captured.word0[15] && $realtime - release_time < MARKER_GUARD_NS)
@@ -184,6 +216,7 @@ module ocala_fpr_tb;
     first = pairs_pushed;
     for (int k = 0; k < pair_count; k++) begin
       pair_t next;
+      next.shot = (k == 0) ? shots_pushed : -1;
       if (k < PAIRS) begin
         next.word0 = shot_words[2 * k];
         next.word1 = shot_words[2 * k + 1];
@@ -204,6 +237,7 @@ module ocala_fpr_tb;
   function automatic void push_filler(int count);
     for (int k = 0; k < count; k++) begin
       pair_t next;
+      next.shot = -1;
       next.word0 = {1'b0, 15'($urandom)};
       next.word1 = 16'($urandom);
       sensor_queue.push_back(next);
@@ -319,6 +353,7 @@ module ocala_fpr_tb;
 
   // spi host, mode 0
   bit spi_busy = 0;
+  bit spi_early_release = 0;
 
   task automatic spi_transfer(input bit read, input logic [6:0] addr, input logic [15:0] data,
                               input int edges, input realtime skew,
@@ -369,6 +404,10 @@ module ocala_fpr_tb;
         model.read_register(addr, expected_late, known_late);
       #20.0;
       spi_sclk = 0;
+      if (spi_early_release && e == edges && !keep_selected) begin
+        spi_cs_n = 1;
+        break;
+      end
       spi_mosi = (e < 32) ? bits[31 - e] : $urandom_range(1);
       #20.0;
     end
@@ -459,10 +498,36 @@ module ocala_fpr_tb;
       return;
     end
     beat_phase = 0;
-    check_result(first_beat, res_d, first_launch);
+    log_result(first_beat, res_d, first_launch);
+    check_result(first_beat, res_d);
   endfunction
 
-  function automatic void check_result(logic [15:0] beat0, logic [15:0] beat1, realtime launch);
+  // a row starts at its row_start beat and takes the results that follow
+  function automatic void log_result(logic [15:0] beat0, logic [15:0] beat1, realtime launch);
+    int last;
+    beat0_log.push_back(beat0);
+    beat1_log.push_back(beat1);
+    if (beat0[15]) begin
+      row_record_t record;
+      record.launch = launch;
+      record.first = beat0_log.size() - 1;
+      record.length = 0;
+      row_log.push_back(record);
+    end
+    last = row_log.size() - 1;
+    if (last >= 0 && row_log[last].length < COLUMNS)
+      row_log[last].length++;
+  endfunction
+
+  function automatic logic [15:0] row_beat0(int record, int column);
+    return beat0_log[row_log[record].first + column];
+  endfunction
+
+  function automatic logic [15:0] row_beat1(int record, int column);
+    return beat1_log[row_log[record].first + column];
+  endfunction
+
+  function automatic void check_result(logic [15:0] beat0, logic [15:0] beat1);
     result_t expected;
     int index;
 
@@ -492,21 +557,9 @@ module ocala_fpr_tb;
 
     expected = model.results.pop_front();
     results_checked++;
-    if (beat0 !== expected.beat0 || beat1 !== expected.beat1) begin
+    if (beat0 !== expected.beat0 || beat1 !== expected.beat1)
       fail($sformatf("shot %0d pixel (%0d, %0d): result %h %h, expected %h %h",
                      expected.shot, expected.row, expected.column, beat0, beat1, expected.beat0, expected.beat1));
-      return;
-    end
-
-    if (latency_on && expected.column == 0 && expected.row != 0) begin
-      int cycles;
-      cycles = int'($ceil((launch - expected.stamp) / period_ns - 1.0e-6));
-      latency_samples++;
-      if (cycles > latency_max)
-        latency_max = cycles;
-      if (cycles < latency_min)
-        latency_min = cycles;
-    end
   endfunction
 
   // every expected result must leave within the timeout
@@ -528,6 +581,126 @@ module ocala_fpr_tb;
       end
     end
   endtask
+
+  // rows as the host expects them
+  function automatic int row_closed_by(int number);
+    return ROWS - 1 - number % ROWS;
+  endfunction
+
+  function automatic int sent_of(int shot);
+    for (int i = sent_shots.size() - 1; i >= 0; i--)
+      if (sent_shots[i].shot == shot)
+        return i;
+    return -1;
+  endfunction
+
+  // first row start after the edge that carried the row's column 0
+  function automatic int find_row(int sent, int row, output realtime offset);
+    int pair;
+    realtime edge_time;
+    offset = 0.0;
+    if (sent < 0)
+      return -1;
+    pair = sent_shots[sent].first_pair + row * COLUMNS / 2;
+    if (pair >= pair_time.size())
+      return -1;
+    edge_time = pair_time[pair];
+    foreach (row_log[i])
+      if (row_log[i].launch > edge_time && row_log[i].launch < edge_time + ROW_SEARCH_NS) begin
+        offset = row_log[i].launch - edge_time;
+        return i;
+      end
+    return -1;
+  endfunction
+
+  function automatic int first_row_after(realtime from);
+    foreach (row_log[i])
+      if (row_log[i].launch > from)
+        return i;
+    return -1;
+  endfunction
+
+  function automatic int row_length(int shot);
+    int sent;
+    int found;
+    realtime offset;
+    sent = sent_of(shot);
+    if (sent < 0)
+      return -1;
+    found = find_row(sent, row_closed_by(sent_shots[sent].number), offset);
+    return (found < 0) ? 0 : row_log[found].length;
+  endfunction
+
+  task automatic set_shot_count(int number);
+    spi_write(ADDR_SHOT_COUNT, 16'(number));
+    host_count = number;
+  endtask
+
+  // the next shot closes the given row
+  task automatic align_rows(int row);
+    int number;
+    number = host_count;
+    while (row_closed_by(number) != row)
+      number++;
+    set_shot_count(number);
+  endtask
+
+  // every pixel of row r at 1,000 + 100 r
+  function automatic int row_range(int row);
+    return 1000 + 100 * row;
+  endfunction
+
+  function automatic void make_row_shot();
+    for (int p = 0; p < PIXELS; p++)
+      shot_words[p] = hit_word(row_range(p / COLUMNS));
+    shot_words[0][15] = 1'b1;
+  endfunction
+
+  function automatic int decode_row(logic [15:0] beat0);
+    int range_bins;
+    range_bins = beat0[13:0];
+    if (range_bins < row_range(0) || range_bins > row_range(ROWS - 1) || range_bins % 100 != 0)
+      return -1;
+    return (range_bins - row_range(0)) / 100;
+  endfunction
+
+  // row sent for a host shot, told by its ranges
+  function automatic void expect_row_sent(int shot);
+    int sent;
+    int row;
+    int found;
+    int seen;
+    realtime offset;
+
+    sent = sent_of(shot);
+    if (sent < 0) begin
+      fail($sformatf("bench: host shot %0d was not sent", shot));
+      return;
+    end
+    row = row_closed_by(sent_shots[sent].number);
+    found = find_row(sent, row, offset);
+    if (found < 0)
+      found = first_row_after(sent_shots[sent].marker);
+    if (found < 0) begin
+      fail($sformatf("host shot %0d: no row received, expected row %0d", shot, row));
+      return;
+    end
+    seen = decode_row(row_beat0(found, 0));
+    if (seen != row) begin
+      fail($sformatf("host shot %0d: expected row %0d, the chip sent row %0d", shot, row, seen));
+      return;
+    end
+    if (row_log[found].length != COLUMNS) begin
+      fail($sformatf("host shot %0d: row %0d has %0d results", shot, row, row_log[found].length));
+      return;
+    end
+    for (int c = 0; c < COLUMNS; c++)
+      if (row_beat0(found, c) !== {c == 0, 1'b1, 14'(row_range(row))}) begin
+        fail($sformatf("host shot %0d row %0d column %0d: beat %h, expected range %0d", shot, row, c,
+                       row_beat0(found, c), row_range(row)));
+        return;
+      end
+  endfunction
 
   task automatic stream_shots(scene_t scene, int count, int first_index = 0);
     for (int s = 0; s < count; s++) begin
@@ -589,16 +762,57 @@ module ocala_fpr_tb;
     spi_write(ADDR_CONTROL, 16'h0000);
   endtask
 
+  // column 0 latency of every closing row
+  function automatic void check_row_latency(int first_shot, int count, output int latency_max);
+    int latency_min;
+    realtime offset;
+    realtime offset_min;
+    realtime offset_max;
+
+    latency_max = 0;
+    latency_min = 1000;
+    offset_min = 1.0e9;
+    offset_max = 0.0;
+    for (int shot = first_shot; shot < first_shot + count; shot++) begin
+      int sent;
+      int row;
+      int cycles;
+
+      sent = sent_of(shot);
+      if (sent < 0) begin
+        fail($sformatf("bench: shot %0d was not sent", shot));
+        continue;
+      end
+      row = row_closed_by(sent_shots[sent].number);
+      if (find_row(sent, row, offset) < 0) begin
+        fail($sformatf("shot %0d: row %0d not received within %0.0f ns of its pixels", shot, row, ROW_SEARCH_NS));
+        continue;
+      end
+      cycles = int'($ceil(offset / period_ns - 1.0e-6));
+      if (cycles > LATENCY_LIMIT)
+        fail($sformatf("shot %0d row %0d: latency %0d core cycles, limit %0d", shot, row, cycles, LATENCY_LIMIT));
+      latency_max = (cycles > latency_max) ? cycles : latency_max;
+      latency_min = (cycles < latency_min) ? cycles : latency_min;
+      offset_max = (offset > offset_max) ? offset : offset_max;
+      offset_min = (offset < offset_min) ? offset : offset_min;
+    end
+    if (latency_max - latency_min > LATENCY_SPREAD)
+      fail($sformatf("row offsets spread over %0d to %0d core cycles, more than %0d", latency_min, latency_max,
+                     LATENCY_SPREAD));
+    $display("INFO latency %0d to %0d core cycles (%0.1f to %0.1f ns) over %0d rows", latency_min, latency_max,
+             offset_min, offset_max, count);
+  endfunction
+
   task automatic test_workload();
     scene_t scene;
     int checkpoints [5];
     int shot_cycles_max = 0;
+    int latency_max;
     realtime from_ns;
     realtime to_ns;
 
     scene = workload_scene();
     checkpoints = '{2, 9, 17, 25, 32};
-    latency_on = 1;
     push_filler(5);
     fork
       stream_shots(scene, 34);
@@ -629,11 +843,7 @@ module ocala_fpr_tb;
     drain_results();
     expect_status(16'h0);
 
-    if (latency_samples < 30)
-      fail($sformatf("only %0d latency samples", latency_samples));
-    if (latency_max > 28)
-      fail($sformatf("latency %0d core cycles, limit 28", latency_max));
-    $display("INFO latency %0d to %0d core cycles over %0d rows", latency_min, latency_max, latency_samples);
+    check_row_latency(0, 34, latency_max);
     $display("FIGURE shot_cycles %0d", shot_cycles_max);
     $display("FIGURE latency_cycles %0d", latency_max);
     $display("FIGURE power_from_ns %0d", int'(from_ns));
@@ -649,6 +859,7 @@ module ocala_fpr_tb;
     spi_write(ADDR_WINDOW_MIN, 16'd12);
     spi_write(ADDR_WINDOW_MAX, 16'd220);
     spi_write(ADDR_WINDOW_STEP, 16'd40);
+    spi_write(ADDR_REJECT_LIMIT, 16'd2);
     push_filler(3);
     fork
       for (int s = 0; s < 10; s++) begin
@@ -662,6 +873,7 @@ module ocala_fpr_tb;
         spi_write(ADDR_WINDOW_STEP, 16'd5);
         wait_shot_pair(4, 250);
         spi_write(ADDR_WINDOW_STEP, 16'hFFFF);
+        spi_write(ADDR_REJECT_LIMIT, 16'hFFF9);
         wait_shot_pair(5, 60);
         check_histogram();
         wait_shot_pair(9, 100);
@@ -671,9 +883,44 @@ module ocala_fpr_tb;
         spi_check(ADDR_WINDOW_MIN);
         spi_check(ADDR_WINDOW_MAX);
         spi_check(ADDR_WINDOW_STEP);
+        spi_check(ADDR_REJECT_LIMIT);
+        wait_shot_pair(7, 200);
+        spi_write(ADDR_REJECT_LIMIT, 16'd0);
         expect_status(16'h0);
       end
     join
+  endtask
+
+  // spi_cs_n rises at the falling edge after the last rising edge, the earliest allowed, when
+  // the core may not have taken the write yet. The frames step through 16 core clock phases.
+  task automatic sweep_frames();
+    logic [6:0] registers [5];
+    logic [15:0] masks [5];
+    logic [15:0] held [5];
+    logic [15:0] data;
+    logic [15:0] value;
+
+    registers = '{ADDR_WINDOW_MIN, ADDR_WINDOW_MAX, ADDR_WINDOW_STEP, ADDR_REJECT_LIMIT, ADDR_SHOT_COUNT};
+    masks = '{16'h3FFF, 16'h3FFF, 16'h00FF, 16'h000F, 16'hFFFF};
+    foreach (registers[i])
+      spi_read(registers[i], held[i]);
+    spi_early_release = 1;
+    for (int phase = 0; phase < 16; phase++) begin
+      int index;
+      index = phase % 5;
+      data = 16'(16'h1357 * (phase + 1) + 16'h0A5C);
+      if ((data & masks[index]) == held[index])
+        data = data ^ masks[index];
+      @(posedge clk);
+      #(phase * period_ns / 16.0);
+      spi_write(registers[index], data, 24, 0.0);
+      held[index] = data & masks[index];
+      spi_read(registers[index], value, 32, 0.0);
+      if (value !== held[index])
+        fail($sformatf("phase %0d/16: register 0x%02h read %h after a write of %h with spi_cs_n raised early",
+                       phase, registers[index], value, data));
+    end
+    spi_early_release = 0;
   endtask
 
   task automatic test_spi();
@@ -688,16 +935,18 @@ module ocala_fpr_tb;
     spi_check(ADDR_WINDOW_MAX);
 
     // every readable register at its reset value
-    spi_expect(ADDR_ID, ID_VALUE);
-    for (int a = ADDR_CONTROL; a <= ADDR_BIST_FAIL; a++)
+    spi_expect(ADDR_ID, 16'h0F02);
+    spi_expect(ADDR_SHOT_COUNT, 16'h0000);
+    spi_expect(ADDR_REJECT_LIMIT, 16'h0004);
+    for (int a = ADDR_CONTROL; a <= ADDR_REJECT_LIMIT; a++)
       if (a == ADDR_SHOT_CYCLES)
         spi_expect(ADDR_SHOT_CYCLES, 16'h0);
       else
         spi_check(7'(a));
     for (int b = 0; b < HIST_BINS; b++)
       spi_check(ADDR_HIST + 7'(b));
-    unlisted = '{7'h09, 7'h0A, 7'h0B, 7'h0C, 7'h0D, 7'h0E, 7'h0F, 7'h20,
-                 7'h21, 7'h2F, 7'h30, 7'h3F, 7'h40, 7'h55, 7'h7E, 7'h7F};
+    unlisted = '{7'h0A, 7'h0B, 7'h0C, 7'h0D, 7'h0E, 7'h0F, 7'h20, 7'h21,
+                 7'h2F, 7'h30, 7'h3F, 7'h40, 7'h55, 7'h60, 7'h7E, 7'h7F};
     foreach (unlisted[i])
       spi_check(unlisted[i]);
 
@@ -707,10 +956,15 @@ module ocala_fpr_tb;
       spi_write(ADDR_WINDOW_MIN, patterns[i]);
       spi_write(ADDR_WINDOW_MAX, ~patterns[i]);
       spi_write(ADDR_WINDOW_STEP, patterns[i] ^ 16'h00F0);
+      spi_write(ADDR_REJECT_LIMIT, patterns[i] ^ 16'h0003);
+      spi_write(ADDR_SHOT_COUNT, ~patterns[i] ^ 16'h0100);
       spi_check(ADDR_WINDOW_MIN);
       spi_check(ADDR_WINDOW_MAX);
       spi_check(ADDR_WINDOW_STEP);
+      spi_expect(ADDR_REJECT_LIMIT, (patterns[i] ^ 16'h0003) & 16'h000F);
+      spi_expect(ADDR_SHOT_COUNT, ~patterns[i] ^ 16'h0100);
     end
+    sweep_frames();
     spi_write(ADDR_CONTROL, 16'hFFF8);
     spi_check(ADDR_CONTROL);
     spi_write(ADDR_CONTROL, 16'h0004);
@@ -721,8 +975,8 @@ module ocala_fpr_tb;
     spi_check(ADDR_CONTROL);
 
     // writes to read-only and unlisted addresses
-    read_only = '{ADDR_ID, ADDR_SHOT_CYCLES, ADDR_SHOT_COUNT, ADDR_BIST_FAIL, ADDR_HIST, ADDR_HIST + 7'd15,
-                  7'h09, 7'h20, 7'h7F};
+    read_only = '{ADDR_ID, ADDR_SHOT_CYCLES, ADDR_BIST_FAIL, ADDR_HIST, ADDR_HIST + 7'd15, 7'h0A,
+                  7'h0F, 7'h20, 7'h7F};
     foreach (read_only[i])
       spi_write(read_only[i], 16'hFFFF);
     foreach (read_only[i])
@@ -730,13 +984,15 @@ module ocala_fpr_tb;
         spi_expect(ADDR_SHOT_CYCLES, 16'h0);
       else
         spi_check(read_only[i]);
-    for (int a = ADDR_CONTROL; a <= ADDR_WINDOW_STEP; a++)
+    for (int a = ADDR_CONTROL; a <= ADDR_REJECT_LIMIT; a++)
       spi_check(7'(a));
 
-    // traffic with short and long shots
+    // traffic with short and long shots, across the wrap of the shot count
     spi_write(ADDR_WINDOW_MIN, 16'h0020);
     spi_write(ADDR_WINDOW_MAX, 16'h0400);
     spi_write(ADDR_WINDOW_STEP, 16'h0008);
+    spi_write(ADDR_REJECT_LIMIT, 16'h0004);
+    spi_write(ADDR_SHOT_COUNT, 16'hFFFE);
     scene = random_scene();
     push_filler(3);
     fork
@@ -771,6 +1027,7 @@ module ocala_fpr_tb;
         if (cycles != PIXELS)
           fail($sformatf("SHOT_CYCLES %0d after a complete shot, expected %0d", cycles, PIXELS));
         check_shot_count();
+        spi_expect(ADDR_SHOT_COUNT, 16'h0003);
         spi_expect(ADDR_ID, ID_VALUE);
         check_histogram(0, 3);
       end
@@ -854,7 +1111,7 @@ module ocala_fpr_tb;
       end
       begin
         wait_shot_pair(8, 0);
-        wait_shot_pair(8, 16 * (model.shot % ROWS) + 18, 1);
+        wait_shot_pair(8, 16 * closing_row(model.shot) + 18, 1);
         spi_write(ADDR_CONTROL, 16'h0002, 24, 0.0);
         start = $realtime;
         #10000.0;
@@ -1230,24 +1487,30 @@ module ocala_fpr_tb;
     join
     expect_status(16'h0);
 
-    // the fastest sensor clock allowed
-    sensor_period = 16.7;
-    stream_shots(scene, 3, 5);
+    // the fastest sensor clock allowed, over rows 1, 0, 31 and 30
+    wait_link_idle();
+    set_shot_count(30);
+    #1000.0;
+    sensor_period = 1000.0 / 60.0;
+    stream_shots(scene, 4, 5);
     wait_shot_pair(7, 100);
     read_shot_cycles(cycles);
     if (cycles < PIXELS || cycles > 1100)
       fail($sformatf("SHOT_CYCLES %0d at 60 MHz, expected %0d to 1100", cycles, PIXELS));
     if (cycles > cycles_max)
       cycles_max = cycles;
-    expect_status(16'h0);
     drain_results();
+    expect_status(16'h0);
+    for (int shot = 5; shot < 9; shot++)
+      if (row_length(shot) != COLUMNS)
+        fail($sformatf("60 MHz shot %0d: %0d results of its closing row", shot, row_length(shot)));
     $display("FIGURE stress_shot_cycles %0d", cycles_max);
 
     // overload the receive fifo, then let rst_n clear the damage
     result_mode = RESULT_IGNORE;
     sensor_period = 13.3;
-    push_next_shot(scene, 8);
-    push_next_shot(scene, 9, 40);
+    push_next_shot(scene, 9);
+    push_next_shot(scene, 10, 40);
     wait_link_idle();
     #1000.0;
     expect_status(16'h0004, 16'h0004);
@@ -1256,7 +1519,7 @@ module ocala_fpr_tb;
     chip_reset(100.0);
     sensor_period = 20.0;
     push_filler(6);
-    push_next_shot(scene, 10);
+    push_next_shot(scene, 11);
     wait_shot_pair(shots_pushed - 1, 100);
     expect_status(16'h0);
   endtask
@@ -1390,7 +1653,7 @@ module ocala_fpr_tb;
 
     // short shot ending inside its closing row, then a long shot
     make_extreme_shot(4);
-    void'(push_shot(72));
+    void'(push_shot(16 * row_closed_by(4) + 8));
     make_extreme_shot(5);
     void'(push_shot(PAIRS + 24));
     wait_shot_pair(5, 100);
@@ -1400,35 +1663,35 @@ module ocala_fpr_tb;
     spi_write(ADDR_WINDOW_STEP, 16'h0010);
     wait (pairs_pushed - pairs_sent < 300);
 
-    // gap saturation in one-row shots, then the row 31 to row 0 wrap overloads the result fifo
+    // Gap saturation in one-row shots. Then a two-row shot that closes row 1 and a one-row
+    // shot that closes row 0 put 64 results into 640 ns and overload the result fifo.
     first_gap_shot = model.shot_count;
-    for (shot = first_gap_shot; shot < 159; shot++) begin
-      make_gap_shot(shot, first_gap_shot, 160);
+    for (shot = first_gap_shot; shot < 157; shot++) begin
+      make_gap_shot(shot, first_gap_shot, 159);
       void'(push_shot(16));
       wait (pairs_pushed - pairs_sent < 300);
     end
-    make_gap_shot(159, first_gap_shot, 160);
+    make_gap_shot(157, first_gap_shot, 159);
     void'(push_shot());
     wait_shot_pair(shots_pushed - 1, 60);
     spi_check(ADDR_STATUS);
     spi_write(ADDR_STATUS, 16'h0003);
     spi_check(ADDR_STATUS);
     wait (pairs_pushed - pairs_sent < 300);
-    make_gap_shot(160, first_gap_shot, 160);
-    void'(push_shot(16));
-    wait_shot_pair(shots_pushed - 1, 15);
-    result_mode = RESULT_LOSSY;
-    make_gap_shot(161, first_gap_shot, 160);
+    make_gap_shot(158, first_gap_shot, 159);
     void'(push_shot(32));
-    make_gap_shot(162, first_gap_shot, 160);
+    make_gap_shot(159, first_gap_shot, 159);
+    void'(push_shot(16));
+    wait_shot_pair(shots_pushed - 2, 15);
+    result_mode = RESULT_LOSSY;
+    make_gap_shot(160, first_gap_shot, 159);
     void'(push_shot(48));
-    make_gap_shot(163, first_gap_shot, 160);
+    make_gap_shot(161, first_gap_shot, 159);
     void'(push_shot());
-    wait_shot_pair(shots_pushed - 1, 100);
-    #3000.0;
+    drain_results();
     result_mode = RESULT_STRICT;
     if (results_lost == 0)
-      fail("no result was lost at the overloaded wrap");
+      fail("no result was lost to the overload");
     $display("INFO %0d results dropped by the full result fifo", results_lost);
     model.status[STATUS_TX_OVERFLOW] = 1;
     spi_check(ADDR_STATUS);
@@ -1439,7 +1702,9 @@ module ocala_fpr_tb;
     // every bin filled in the next shot that closes row 0, where the saturated pixels
     // read back a mean gap above 16 shots from their state words
     wait_link_idle();
-    target = (model.shot_count / ROWS + 1) * ROWS;
+    target = model.shot_count + HIST_BINS;
+    while (closing_row(target) != 0)
+      target++;
     for (shot = model.shot_count; shot <= target + 1; shot++) begin
       make_bin_shot(shot, target);
       void'(push_shot(16));
@@ -1450,6 +1715,206 @@ module ocala_fpr_tb;
     check_shot_count();
   endtask
 
+  // The host resets the receiver in its shot 10 and releases it in shot 13, then runs BIST
+  // from shot 18. Each time it writes the number of its next shot into SHOT_COUNT. Shots 0 to
+  // 9 carry row 0 alone, so the reset lands in row 14 while its row-map bit is still clear.
+  task automatic review_realign();
+    realtime start;
+    bit done;
+
+    push_filler(3);
+    fork
+      for (int shot = 0; shot < 18; shot++) begin
+        make_row_shot();
+        void'(push_shot(shot < 10 ? COLUMNS / 2 : PAIRS));
+        wait (pairs_pushed - pairs_sent < 300);
+      end
+      begin
+        wait_shot_pair(10, 16 * 14 + 8 - 49, 1);
+        spi_write(ADDR_CONTROL, 16'h0001, 24, 0.0);
+        wait_shot_pair(13, 100);
+        set_shot_count(14);
+        spi_write(ADDR_CONTROL, 16'h0000);
+        wait_shot_pair(15, 200);
+        spi_expect(ADDR_SHOT_COUNT, 16'd16);
+      end
+    join
+
+    // bist from row 28 of shot 18, clear of its closing row, while the host carries on
+    make_row_shot();
+    void'(push_shot());
+    wait_shot_pair(18, 16 * 28 - 49);
+    spi_write(ADDR_CONTROL, 16'h0002);
+    start = $realtime;
+    make_row_shot();
+    void'(push_shot());
+    bist_wait(start, done);
+    set_shot_count(20);
+    spi_expect(ADDR_SHOT_COUNT, 16'd20);
+    #1000.0;
+    push_filler(4);
+    for (int shot = 20; shot < 23; shot++) begin
+      make_row_shot();
+      void'(push_shot());
+    end
+    drain_results();
+
+    for (int shot = 14; shot < 18; shot++)
+      expect_row_sent(shot);
+    for (int shot = 20; shot < 23; shot++)
+      expect_row_sent(shot);
+  endtask
+
+  function automatic bit in_region(int row, int column);
+    return row >= 8 && row < 24 && column >= 8 && column < 24;
+  endfunction
+
+  function automatic void make_region_shot(int region_bins, int rest_bins);
+    for (int p = 0; p < PIXELS; p++)
+      shot_words[p] = hit_word(in_region(p / COLUMNS, p % COLUMNS) ? region_bins : rest_bins);
+    shot_words[0][15] = 1'b1;
+  endfunction
+
+  function automatic void check_region_row(int shot, int region_bins, int rest_bins);
+    int sent;
+    int row;
+    int found;
+    int wrong;
+    int first_wrong;
+    logic [15:0] beat;
+    logic [15:0] first_beat;
+    realtime offset;
+
+    sent = sent_of(shot);
+    if (sent < 0) begin
+      fail($sformatf("bench: review shot %0d was not sent", shot));
+      return;
+    end
+    row = row_closed_by(sent_shots[sent].number);
+    found = find_row(sent, row, offset);
+    if (found < 0 || row_log[found].length != COLUMNS) begin
+      fail($sformatf("review shot %0d: row %0d not received in full", shot, row));
+      return;
+    end
+    wrong = 0;
+    first_wrong = -1;
+    for (int c = 0; c < COLUMNS; c++) begin
+      beat = row_beat0(found, c);
+      if (beat[14:0] !== {1'b1, 14'(in_region(row, c) ? region_bins : rest_bins)}) begin
+        wrong++;
+        if (first_wrong < 0) begin
+          first_wrong = c;
+          first_beat = beat;
+        end
+      end
+    end
+    if (wrong != 0)
+      fail($sformatf("review shot %0d row %0d: %0d ranges wrong, column %0d reads %0d, expected %0d", shot, row,
+                     wrong, first_wrong, first_beat[13:0], in_region(row, first_wrong) ? region_bins : rest_bins));
+  endfunction
+
+  // A region clear of row 0 and column 0 moves from 4,000 to 6,000 in shot 1. Its pixels reject
+  // four hits and keep the fifth. With REJECT_LIMIT at 0 the next move to 5,000 is kept at once,
+  // and a move of the whole array reaches every pixel in one shot.
+  task automatic review_reacquire();
+    int region_scene [13];
+    int rest_scene [13];
+    int region_expected [13];
+    int pushed [13];
+
+    region_scene = '{4000, 6000, 6000, 6000, 6000, 6000, 6000, 6000, 5000, 5000, 6000, 6000, 6000};
+    rest_scene = '{4000, 4000, 4000, 4000, 4000, 4000, 4000, 4000, 4000, 4000, 6000, 6000, 6000};
+    region_expected = '{4000, 4000, 4000, 4000, 4000, 6000, 6000, 6000, 5000, 5000, 6000, 6000, 6000};
+
+    // WINDOW_STEP stays at 8, so WINDOW_MAX clamps every window to 300
+    chip_reset(100.0);
+    spi_write(ADDR_WINDOW_MIN, 16'd300);
+    spi_write(ADDR_WINDOW_MAX, 16'd300);
+    push_filler(6);
+    align_rows(17);
+    #1000.0;
+    for (int k = 0; k < 13; k++) begin
+      make_region_shot(region_scene[k], rest_scene[k]);
+      void'(push_shot());
+      pushed[k] = shots_pushed - 1;
+      wait_shot_pair(pushed[k], 200);
+      case (k)
+        7: spi_write(ADDR_REJECT_LIMIT, 16'd0);
+        9: begin
+          spi_write(ADDR_REJECT_LIMIT, 16'd4);
+          align_rows(20);
+        end
+        10: align_rows(0);
+        default: ;
+      endcase
+    end
+    drain_results();
+    for (int k = 0; k < 13; k++)
+      check_region_row(pushed[k], region_expected[k], rest_scene[k]);
+  endtask
+
+  // rows 0 to 4 of column 0 at above, pixel (5, 0) at own, the rest of rows 0 to 5 dark
+  function automatic void make_column_shot(int above, int own);
+    for (int p = 0; p < 6 * COLUMNS; p++)
+      shot_words[p] = miss_word();
+    for (int row = 0; row < 5; row++)
+      shot_words[row * COLUMNS] = hit_word(above);
+    shot_words[5 * COLUMNS] = hit_word(own);
+    shot_words[0][15] = 1'b1;
+  endfunction
+
+  // Pixel (5, 0) with own 4,000, up 6,000 and a window of 300 keeps a time within 300 of
+  // 4,000 to 6,000. Each time comes after two shots that leave two survivors at 4,000.
+  task automatic review_two_estimates();
+    int times [5];
+    int counts [5];
+    int ranges [5];
+    int tested [5];
+
+    times = '{6400, 6000, 3600, 5000, 4000};
+    counts = '{2, 1, 2, 1, 3};
+    ranges = '{4000, 6000, 4000, 5000, 4000};
+    spi_write(ADDR_WINDOW_MIN, 16'd300);
+    spi_write(ADDR_WINDOW_MAX, 16'd300);
+    spi_write(ADDR_WINDOW_STEP, 16'd0);
+    for (int i = 0; i < 5; i++) begin
+      make_column_shot(4000, 4000);
+      void'(push_shot(6 * COLUMNS / 2));
+      make_column_shot(6000, 4000);
+      void'(push_shot(6 * COLUMNS / 2));
+      wait_link_idle();
+      align_rows(5);
+      #1000.0;
+      make_column_shot(6000, times[i]);
+      void'(push_shot(6 * COLUMNS / 2));
+      tested[i] = shots_pushed - 1;
+    end
+    drain_results();
+
+    for (int i = 0; i < 5; i++) begin
+      int found;
+      logic [15:0] beat0;
+      logic [15:0] beat1;
+      realtime offset;
+      found = find_row(sent_of(tested[i]), 5, offset);
+      if (found < 0) begin
+        fail($sformatf("pixel (5, 0) at %0d: row 5 not received", times[i]));
+        continue;
+      end
+      beat0 = row_beat0(found, 0);
+      beat1 = row_beat1(found, 0);
+      if (beat0 !== {2'b11, 14'(ranges[i])} || beat1[15:11] !== 5'(counts[i]))
+        fail($sformatf("pixel (5, 0) at %0d: range %0d from %0d survivors, expected %0d from %0d (%s)", times[i],
+                       beat0[13:0], beat1[15:11], ranges[i], counts[i], counts[i] == 2 ? "rejected" : "kept"));
+    end
+  endtask
+
+  task automatic test_review();
+    review_realign();
+    review_reacquire();
+    review_two_estimates();
+  endtask
+
   // run selection
   function automatic realtime watchdog_for(string name);
     case (name)
@@ -1458,6 +1923,7 @@ module ocala_fpr_tb;
       "bist": return 240000.0;
       "spi": return 300000.0;
       "reset_all": return 220000.0;
+      "review": return 600000.0;
       default: return 160000.0;
     endcase
   endfunction
@@ -1481,13 +1947,14 @@ module ocala_fpr_tb;
       "stress": test_stress();
       "memstart": test_memstart();
       "edges": test_edges();
+      "review": test_review();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     drain_results();
     if (results_checked == 0)
       fail("no result was checked");
-    $display("INFO %0d results checked, %0d hits kept, %0d rejected, %0d misses", results_checked,
-             model.kept, model.rejected, model.misses);
+    $display("INFO %0d results checked, %0d hits kept (%0d forced), %0d rejected, %0d misses", results_checked,
+             model.kept, model.forced, model.rejected, model.misses);
     $display("FIGURE cycles %0d", int'(($realtime - start) / period_ns));
     if (errors == 0)
       $display("BENCH PASS");
