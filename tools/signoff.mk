@@ -11,7 +11,7 @@ OWN_CHECKS = scan-sim reset-sim ir-drop hold-buffers floorplan-check
 layout-present = test -f $(LAYOUT_DIR)/ocala_fpr.def || { echo "no layout in $(LAYOUT_DIR)"; exit 1; }
 layout-run = LAYOUT_DEF=$(abspath $(LAYOUT_DIR)/ocala_fpr.def) $(PNR_RUN)
 
-.PHONY: signoff scan-chains hold-buffers floorplan-check ir-drop
+.PHONY: signoff scan-chains hold-buffers floorplan-check ir-drop power-sources
 
 # chain order and capture samples, traced in the DEF
 scan-chains:
@@ -23,6 +23,13 @@ scan-chains:
 hold-buffers:
 	@$(layout-present)
 	$(layout-run) RUN_SCRIPT=$(abspath scripts/hold_buffers.tcl) RUN_LOG_NAME_STEM=hold_buffers_$(SIGNOFF_STAGE)
+
+# supply feed points for sign-off's IR check, read from the layout
+# The points in signoff/ocala_fpr.toml must lie on the pad wires, so they are
+# taken again whenever the floorplan moves.
+power-sources:
+	@$(layout-present)
+	$(layout-run) RUN_SCRIPT=$(abspath scripts/power_sources.tcl) RUN_LOG_NAME_STEM=power_sources_$(SIGNOFF_STAGE)
 
 # the placed layout too, which alone is held to the planned utilization
 floorplan-check:
