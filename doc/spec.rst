@@ -297,7 +297,8 @@ Latency
 The latency of a result is counted from the ``sen_clk`` falling edge that
 carries the last beat of the pixel's word to the rising edge of ``res_clk`` that
 launches the pixel's first beat, at the pads. It holds for a result that does
-not queue behind others, which is column 0 of every row. The limit is 28 core cycles (233.3 ns) at the slow corner.
+not queue behind others, which is column 0 of every row. The limit is 28 core
+cycles (233.3 ns) at the slow corner.
 
 .. list-table:: Latency walk, slow corner
    :header-rows: 1
@@ -437,12 +438,12 @@ through a multiplexer, and the receiver and ``spi_cs_n`` resets are gated off.
 An SPI request crosses into ``clk_core`` as a toggle, which passes two
 synchronising stages, so the register file acts on it two to three core cycles
 later. By then the host may already have raised ``spi_cs_n`` and cleared the
-shifter. The write flag, address and data of a request are therefore loaded
-into holding registers on the rising edge that flips the toggle (the 8th edge
-of a read, the 24th of a write), and only ``rst_n`` resets them. They change
-again no earlier than the 8th rising edge of the next frame, which comes at
-least 40 ns of ``spi_cs_n`` high and 20 ns of lead time later, well after the
-core has taken the request.
+shifter. The write flag, address and data of a request are therefore held in
+registers that only ``rst_n`` resets: the flag and address are loaded on the
+8th rising edge, which flips the toggle of a read, and the data of a write on
+the 24th, which flips its toggle. They change again no earlier than the 8th
+rising edge of the next frame, which comes at least 40 ns of ``spi_cs_n`` high
+and 20 ns of lead time later, well after the core has taken the request.
 
 Memory BIST
 -----------
