@@ -1,5 +1,5 @@
-Mutation runs M1 and M2
-=======================
+Mutation runs M1 to M3
+======================
 
 The sign-off mutation check draws 30 mutants over all modules and 20 more in
 control logic. The testbench must catch 26 of the first and 14 of the second.
@@ -43,3 +43,24 @@ upper estimate is written earlier in the same shot. The scan-out multiplexer's
 select differs from the RTL only while a result bit is 1 in test mode, and on
 the scanned netlist that pin carries the last register of chain 2, which a
 functional bench cannot predict. The scan shift simulation covers both paths.
+
+M3: 27 of 30, 19 of 20
+----------------------
+
+M3 (RTL 80f50fd, bench 3aff65d) draws over the RTL with the reject count,
+the writable shot count and the 32-entry result FIFO. A first run left bit 3
+of the working ``REJECT_LIMIT`` stuck at 0 (``censor.sv:127``) alive, since
+the random run only set limits below 8. Its mid-run limit went from 1 to 9,
+which kills it. The final run passes both draws::
+
+    PASS  mutants      2 of 2 items passed, 185 s
+      note: survivor 15 (all): rtl/clock_gate.sv:8: ...u_rowbuf...u_gate.test_en stuck at 0
+      note: survivor 21 (all): rtl/ocala_core.sv:830: ...test_mode stuck at 0 at pin S of u_core.u_scan_out_mux2
+      note: survivor 27 (all): rtl/issue.sv:163: u_core.u_issue.state_read_b is never reset
+      note: survivor 110 (control): rtl/issue.sv:148: u_core.u_issue.odd_valid_q is never reset
+
+Survivors 15 and 21 are those of M2. Survivors 27 and 110 are the two
+registers without reset that M1 already showed: the core reset is released
+two to three core edges after ``rst_n``, and the first of those edges clears
+both while every register that reads them is still in reset, so no port can
+show the difference.

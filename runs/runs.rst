@@ -91,6 +91,36 @@ is a figure that the run did not produce.
      - 0 router; deck fails on fill grid
      - 32,487 placed
      - 667,217 (routed)
+   * - F2
+     - RTL e78f3da, flow of 878bc61 (W2)
+     - routed, GDS with seal ring and fill
+     - +0.662 (every mode, extracted)
+     - 0
+     - +0.024 shift and capture (fast)
+     - 0
+     - 0
+     - \-
+     - 667,180 (routed)
+   * - F3
+     - RTL 80f50fd, flow of edb2e43 (W3)
+     - routed, GDS with seal ring and fill
+     - +1.123 (extracted)
+     - 0
+     - +0.057
+     - 2 edges at first, 0 with the ties fenced
+     - deck: TV1.a 57, TV1.b 228, M5.b 2
+     - 22,857
+     - 632,485 (routed)
+   * - F4
+     - RTL 80f50fd, flow of 9087eb8 (W5, W6)
+     - routed, GDS with seal ring and fill
+     - +0.628 placed; +0.958 (every mode, extracted)
+     - 0
+     - +0.026 shift and capture (fast); +0.067 func (fast)
+     - 0
+     - 0
+     - 22,857
+     - 629,602 (routed)
 
 .. list-table:: Synthesis runs
    :header-rows: 1
@@ -115,6 +145,11 @@ is a figure that the run did not produce.
      - 12
      - 23,806
      - 6,725
+   * - S4
+     - 80f50fd
+     - 16
+     - 22,889
+     - 6,252
 
 The ring entries live in the SRAMs, so the depth moves only the slot logic:
 12 saves 81 cells. RING_DEPTH stays at 16, the value nearest the planned
@@ -147,7 +182,32 @@ The ring entries live in the SRAMs, so the depth moves only the slot logic:
      - after e78f3da, bench of the next commit
      - lock, design, bench, mutants
      - pass; 28 of 30 in the general draw, 20 of 20 in the control draw
+   * - R1
+     - RTL 878bc61, review tests
+     - the second review's directed tests
+     - fail: region lock, realignment, row 0 offset (112 cycles); pass: SPI
+       hold, two estimates
+   * - R2
+     - RTL 80f50fd, bench 3aff65d
+     - the same tests
+     - pass
+   * - B3
+     - RTL 80f50fd, bench 3aff65d
+     - design, bench (twelve runs)
+     - pass; shot_cycles 1,024, latency_cycles 22
+   * - C2
+     - 3aff65d
+     - coverage
+     - pass; 98.9% of lines, 98.8% of branches
+   * - M3
+     - 3aff65d
+     - mutants
+     - pass; 27 of 30 in the general draw, 19 of 20 in the control draw
+
+S4 counts the synthesis script's cells; sign-off counts 22,857 for the same
+netlist. The result FIFO's 16 entries make most of the difference to S2.
 
 Records of the runs that decided something: placement.rst (P1 to P6),
-route.rst (F1), signoff.rst (W1, the whole sign-off),
-mutants.rst (M1, M2) and checks.rst (the project's own checks seen to fail).
+route.rst (F1), signoff.rst (W1 to W6, the whole sign-off runs and the
+layouts F2 to F4), review.rst (R1, R2), mutants.rst (M1 to M3) and checks.rst
+(the project's own checks seen to fail).

@@ -46,3 +46,147 @@ Own scripts, all passed:
 Open after W1: hold between scan-clock trees in shift and capture, the scan_clk2
 port skew at the result port, and the fill grid. runs/route.rst gives the
 cause of each.
+
+Whole sign-off W2
+=================
+
+W2 is ``make signoff`` from a fresh copy of 878bc61: the RTL of e78f3da with
+the test-mode clock balance (flow/test_clocks.tcl) and the fill snapped to
+the 5 nm grid. Both removed what W1 had left open. The verdict failed only on
+the pending rows under which nothing failed any more::
+
+   FAIL  slack        78 of 80 items passed
+         fail pending/hold/shift/*: nothing fails under the pending row
+         fail pending/hold/capture/*: nothing fails under the pending row
+   FAIL  clocks       44 of 45 items passed
+         fail pending/port_skew/*/slow_1p08V_125C/scan_clk2: nothing fails
+   FAIL  drc          3 of 4 items passed
+         fail pending/rule/*_filler_Offgrid: nothing fails under the pending row
+   figures: setup_slack_ns=0.66178 hold_slack_ns=0.023562 power_mw=102.87
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - W1
+     - W2
+   * - setup, slow corner
+     - +0.382 ns
+     - +0.662 ns
+   * - worst hold, every mode
+     - -0.998 ns (shift, slow)
+     - +0.024 ns (shift and capture, fast)
+   * - scan_clk2 port skew
+     - 1.60 ns (limit 1.2)
+     - passes
+   * - fill shapes off the grid
+     - 22,196 to 35,704 a layer
+     - 0
+   * - hold buffers
+     - 1.26%
+     - 1.26%
+
+The four rows left signoff/pending in f63feed.
+
+Whole sign-off W3
+=================
+
+W3 ran the RTL of 80f50fd (the second review's changes) with the layout fix
+of W2. Its first layout stopped at global route, where repair left two gcell
+edges over the adjusted capacity at the corridor mouth below ring_b3. The
+tie cells that repair rebuilds after placement carry their load's name, so
+the fence sorting had taken them for RTL cells. Legalizing then pushed the
+ties of ring_b3's pins out of the slice fence into the corridor, 76 um from
+their pins (u_core.ring_b3.u_macro_11793 from 1527 to 1451 um). With the ties
+sorted into the fence they stand in (edb2e43) global route ended clean.
+
+That layout failed the DRC on the power grid::
+
+   FAIL  drc          3 of 7 items passed
+         fail rule/M5.b: 2 at (1457.84, 1852.60), (1457.84, 2116.47)
+         fail rule/TV1.a: 57 at (1456.82, 2487.15), ...
+         fail rule/TV1.b: 228 at (1458.92, 1913.06), ...
+
+The smaller core had moved the east SRAMs' west edge to 1462.08 um, under
+the TopMetal1 strap at 1456 to 1464 um. The SRAM grid then drew its Metal5
+straps out to the strap's far edge, over the row rails, and their TopVia1
+arrays overlapped those of the rails' stacks. The macro placement now widens
+the corridor and shifts the field until every strap clears every SRAM side
+edge by 3 um (9087eb8): a 110 um corridor and no shift for this netlist. The
+bench of W3 was still that of the RTL before, so its function checks failed
+and are not counted. Its other figures: setup +1.123 ns, hold +0.057 ns,
+LVS passed, IR drop 0.52% (VDD) and 0.30% (VSS), hold buffers 1.53%.
+
+Whole sign-off W5
+=================
+
+W5 is ``make signoff`` with ``--record`` from a fresh copy of 1fd0315: RTL
+80f50fd, the bench of the second review, the fenced tie cells and the straps
+kept off the SRAM edges. The DRC now passes, with slack, clocks, LVS and every
+function check. It failed on one configuration fault::
+
+   ERROR ir           0 of 2 items passed
+         error drop/VDD: power.sources: ['TopMetal2', 399.0, 2596.0] lies on no wire of VDD
+         error drop/VSS: power.sources: ['TopMetal1', 544.0, 2576.0] lies on no wire of VSS
+   SIGNOFF FAIL ocala_fpr (not signed off): 27 passed; failed: ir
+
+The IR feed points in signoff/ocala_fpr.toml had been typed in for the die of
+e78f3da, and the smaller die had moved every supply pad by up to 19 um.
+scripts/power_sources.tcl now reads the pad straps and ring links of the
+twelve supply pads from the final DEF (``make power-sources``) and prints the
+table that the configuration holds (6cf7c7c). Sign-off's IR check alone on
+the W5 layout with those points passed: 0.454% (5.45 mV) on VDD and 0.273% on
+VSS.
+
+Whole sign-off W6
+=================
+
+W6 is ``make signoff SIGNOFF_FLAGS=--record`` from a fresh copy of 6cf7c7c,
+the commit with the IR feed points read from the layout. Its layout is that of
+W5 (F4): the inputs of every layout stage are the same. It took about 55
+minutes on 8 threads, of which DRC took 37::
+
+   PASS  design, size, structure, antenna, placement, bench, equiv, crossings,
+         grid, parasitics, electrical, slack, corners, coverage, macros,
+         exceptions, constrained, clocks, sdc, gatesim, power, mutants, ir,
+         routing, rtl, lvs, drc, goals
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS ocala_fpr: 28 passed; not applicable: lock, frozen, rebuilt,
+         levels, faults, record
+
+   figures: synth_cells=22857 die_area_um2=8.0936e+06 core_area_um2=4.517e+06
+            cell_area_um2=6.296e+05 power_mw=102.77 setup_slack_ns=0.95769
+            hold_slack_ns=0.026498
+
+.. list-table:: Worst slack by mode, extracted
+   :header-rows: 1
+
+   * - mode
+     - setup, slow
+     - hold, slow
+     - hold, fast
+   * - func, bist
+     - +0.958 ns (slice a2 partial sum to ring_sum_a)
+     - +0.250 ns
+     - +0.067 ns
+   * - shift, capture
+     - +2.943 ns
+     - +0.202 ns
+     - +0.026 ns (result FIFO index to its scan neighbour)
+
+Sign-off's IR check gave 0.454% (5.45 mV) on VDD and 0.273% (3.27 mV) on VSS
+at its workload power of 102.8 mW. Own scripts, all passed::
+
+   SCAN PASS   8 chains of 781 and 782 registers; 6252 registers unloaded after capture
+   RESET PASS  ID 0f02, 128 result beats, 2 row starts
+   ir drop     VDD 6.18 mV (0.51%), VSS 3.69 mV (0.31%) at 1.25 x 101.9 mW of
+               functional peak; scan shift at 25 MHz is 20.7 mW
+   hold        774 hold buffers, 8696 of 629602 um2 of cells, 1.38%
+   floorplan   utilization 53.00% placed, 53.86% routed; aspect 1.021; pads,
+               orientations, layers, chains passed
+
+Not checked by this run: the kit's extra DRC rules, which the command leaves
+out in a design of over 10,000 cells (``decks.extra_rules`` is false), and
+the inside of the kit's SRAM and pad cells, which DRC and LVS take as black
+boxes. The rtl check rests 14 of 22,295 compare points (the censor's window
+width) on 20,000 random cycles rather than a proof.
