@@ -204,3 +204,93 @@ RTL.
        so with two valid inputs a time is kept when it lies within w of the
        interval between them. The specification now says so.
      - ``review`` (pixel (5, 0), times 3,600 to 6,400)
+
+Release 1.1 result port clocking
+--------------------------------
+
+The change of the result port's clocking for release 1.1 (the specification,
+Result port clocking) was reviewed in the same way, against the requirements
+and the changed plan alone. The review material held the clock and reset
+unit's change and the functional constraints, but not the core's and the
+register file's, which is where findings P1 and P2 come from.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The clock and reset unit gains the output ``res_fwd_clk``, but if
+       nothing connects it to the ``res_clk`` pad, the pad keeps ``clk_res``
+       and the data changes 0.22 ns after it at the fast corner, 1.78 ns short
+       of the 2.0 ns host hold.
+     - serious
+     - None needed. The patch also drives ``res_clk`` from ``res_fwd_clk`` in
+       the core, and the ECO moves the pad's input to the new multiplexer.
+     - sign-off's equiv and rtl checks of the ECO netlist; the host check at
+       the pads; the port timing check
+   * - P2
+     - The ``ID`` value 0x0F03 is only in the specification, so a read of
+       address 0x00 on release 1.1 returns 0x0F02 and the host cannot tell
+       which hold budget applies.
+     - moderate
+     - None needed. The patch changes the register file's constant, and the
+       ECO adds the read of address 0x00 to bit 0 of the read data register.
+     - the testbench's ID read; sign-off's equiv check
+   * - P3
+     - ``res_clk`` rises on the falling edge of ``clk``, so its lead over
+       ``clk_res`` is the low time of ``clk``. With a 45/55 clock the setup
+       margin shrinks by 0.417 ns, and nothing bounded the duty cycle.
+     - moderate
+     - The interface specification requires a ``clk`` duty cycle of 45% to
+       55%, and the port timing check reports both ends of the range beside
+       the 50% figures.
+     - the port timing check
+   * - P4
+     - The plan took the 1.4 ns setup margin from release 1.0's figure, as if
+       data and clock had alike paths, but below the divider's leaf they
+       differ (divider, ``clk_res`` tree and result registers against
+       inverter, two multiplexers, the phase register and 800 um to the pad).
+     - minor
+     - The margin is taken from the layout. A buffer drives the 800 um run
+       from the phase register to the pad's multiplexer.
+     - the port timing check; sign-off's slack check with the output hold
+       budget of -2.0 ns
+   * - P5
+     - The plan said the first ``res_clk`` rise after reset comes 12.5 ns
+       after the divider's first rise. It comes 4.167 ns before it, on the
+       first falling edge of ``clk`` after the release.
+     - minor
+     - The specification is corrected.
+     - the testbench's reset runs, which check the ``res_clk`` period and the
+       data's phase against it
+   * - P6
+     - ``rst_n`` falling 1.0 ns after a ``res_clk`` rise clears the phase
+       register at once, so ``res_clk`` is high for about 1 ns while the
+       result registers clear. The plan did not say what the host does with
+       that beat. Release 1.0 behaves the same.
+     - minor
+     - The interface specification tells the host to discard the beat taken
+       on a ``res_clk`` cycle in which ``rst_n`` falls.
+     - none needed beyond the specification
+   * - P7
+     - A Liberty model of the chip carries ``res_d`` arcs from every rising
+       edge of ``clk``. Against ``res_clk`` on falling edges a user's timing
+       run pairs the launch at 8.333 ns with the edge at 12.5 ns and reports
+       a false setup miss of about 6.9 ns.
+     - moderate
+     - The ``res_clk`` file beside each model gives the clock's waveform and
+       a two-cycle setup path from ``clk``, as in release 1.0's, which also
+       launches on every second edge.
+     - the hand-off read-back of release 1.1
+
+Cases worked without a fault: the divider into the phase register (+3.4 ns
+setup at the slow corner, +4.2 ns hold at the fast corner, by hand), the host
+hold at the fast corner (+2.4 ns against the -2.0 ns budget, by hand), scan
+shift through the phase register (same group, no new crossing), and the
+latency (22.7 cycles to the launch edge). The reset release into the phase
+register has half a core cycle and is timed by sign-off's recovery check.

@@ -110,8 +110,16 @@ link has no flow control and no idle code.
 Result port
 -----------
 
-Data is launched on the rising edge of ``res_clk`` and is captured by the host
-on the next rising edge. Output delay is 7.5 ns into 8 pF. Each result is two
+The host captures ``res_d`` and ``res_valid`` on the rising edge of
+``res_clk``. Output delay is 7.5 ns into 8 pF. In release 1.0 the data is
+launched on the rising edge of ``res_clk`` and changes up to 4.0 ns after it,
+so the host's hold time plus the board's skew must stay under 0.22 ns. In
+release 1.1 the data is launched half a core cycle (4.167 ns) after the rising
+edge of ``res_clk`` and changes no earlier than 2.0 ns after it, so the host
+may need up to 2.0 ns of hold time. In release 1.1 ``res_clk`` rises on a
+falling edge of ``clk``, whose duty cycle must lie between 45% and 55%. A
+``res_clk`` cycle in which ``rst_n`` falls can be cut short, and the host must
+discard the beat taken on it. Each result is two
 beats on consecutive ``res_clk`` cycles, with ``res_valid`` high on both.
 
 .. list-table:: Result beats
@@ -194,8 +202,8 @@ an address that is not listed returns 0; a write to it is ignored.
    * - 0x00
      - ID
      - R
-     - 0x0F02
-     - design identifier
+     - 0x0F02, 0x0F03
+     - design identifier: 0x0F02 in release 1.0, 0x0F03 in release 1.1
    * - 0x01
      - CONTROL
      - RW

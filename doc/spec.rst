@@ -295,8 +295,10 @@ Latency
 -------
 
 The latency of a result is counted from the ``sen_clk`` falling edge that
-carries the last beat of the pixel's word to the rising edge of ``res_clk`` that
-launches the pixel's first beat, at the pads. It holds for a result that does
+carries the last beat of the pixel's word to the rising edge of ``clk_res`` that
+launches the pixel's first beat, at the pads. In release 1.0 that edge is the
+rising edge of ``res_clk``; in release 1.1 it comes half a core cycle after a
+rising edge of ``res_clk``. It holds for a result that does
 not queue behind others, which is column 0 of every row. The limit is 28 core
 cycles (233.3 ns) at the slow corner.
 
@@ -363,7 +365,8 @@ Clocks and resets
      - 16.667 ns
      - result port registers
    * - res_clk
-     - ``clk_res`` forwarded on port ``res_clk``
+     - release 1.1: the phase register, on the falling edge of ``clk_core``;
+       release 1.0: ``clk_res`` forwarded
      - 16.667 ns
      - host capture of ``res_d`` and ``res_valid``
    * - sen_clk
@@ -399,7 +402,7 @@ high.
    * - 2
      - scan_clk2
      - ``clk_core`` root 2: result FIFO write side, gap histogram, clock
-       divider; ``clk_res`` after the divider
+       divider, ``res_clk`` phase register; ``clk_res`` after the divider
    * - 3
      - scan_clk3
      - ``clk_core`` root 3: regs, mbist, reset synchronisers; ``spi_sclk``
@@ -444,6 +447,84 @@ registers that only ``rst_n`` resets: the flag and address are loaded on the
 the 24th, which flips its toggle. They change again no earlier than the 8th
 rising edge of the next frame, which comes at least 40 ns of ``spi_cs_n`` high
 and 20 ns of lead time later, well after the core has taken the request.
+
+Result port clocking
+--------------------
+
+Release 1.0 forwards ``clk_res`` on ``res_clk``, so ``res_d`` and
+``res_valid`` change shortly after the ``res_clk`` edge that launches them and
+the host's hold time plus the board's skew must stay under 0.22 ns. Release
+1.1 keeps the result registers on ``clk_res`` and moves ``res_clk`` a quarter
+of its period (half a core cycle, 4.167 ns) ahead of ``clk_res``. The host's
+capture edge then falls near the middle of each beat.
+
+.. list-table:: Result port cells of release 1.1, in clk_rst
+   :header-rows: 1
+
+   * - cell
+     - function
+   * - ``u_res_phase_inv``
+     - inverts the group 2 core clock at the divider's leaf
+   * - ``u_res_phase_mux``
+     - clocks the phase register from the inverted core clock, or from the
+       group 2 clock in test mode
+   * - ``res_phase_q``
+     - phase register: takes the inverse of the divider on every falling edge
+       of ``clk_core``, reset to 0 by the core reset
+   * - ``u_res_fwd_mux``
+     - drives the ``res_clk`` pad from ``res_phase_q``, or from the result
+       clock (``scan_clk2``) in test mode
+
+The divider rises on a rising edge of ``clk_core``, which is also the rising
+edge of ``clk_res``. The phase register takes it on the next falling edge and
+again one core cycle later, so ``res_clk`` rises 12.5 ns after ``clk_res``
+rises, which is 4.167 ns before the next one, and keeps a 50% duty cycle. In
+the timing constraints ``res_clk`` is a clock generated from ``clk`` on the
+falling edges 4, 6 and 8. The path from the divider into the phase register
+has half a core cycle, and both registers hang on the same clock tree leaf, so
+it has about 3.5 ns of slack at the slow corner. Its hold check is against the
+previous falling edge and has more than 4 ns.
+
+Beat ``n`` leaves the result registers on the rising edge of ``clk_res`` at
+time ``t``. ``res_clk`` rose 4.167 ns before ``t`` and rises again at
+``t + 12.5`` ns, and the host takes beat ``n`` on that edge. Beat ``n + 1``
+leaves at ``t + 16.667`` ns, 4.167 ns after the host's edge. The data and the
+clock share the core clock tree down to the group 2 leaf of the divider and
+then take different paths: the divider, ``clk_res`` tree and result registers
+on the data side, and the inverter, two multiplexers, the phase register and
+an 800 um run to the pad on the clock side. The offset between them is
+therefore taken from the layout, not from release 1.0. The targets of release
+1.1 are 0.5 ns of setup slack over the 7.5 ns output delay at the slow corner,
+and no change of the data within 2.0 ns after the host's edge at any corner
+(an output hold budget of -2.0 ns).
+
+The lead of ``res_clk`` over ``clk_res`` is the low time of ``clk``, so the
+duty cycle of ``clk`` enters the port timing, which it did not in release 1.0.
+``clk`` must have a duty cycle of 45% to 55%. Each 5% moves ``res_clk`` by
+0.417 ns, which costs setup slack when the high time is short and hold slack
+when it is long. The constraints time ``clk`` at 50%, and the port timing
+check reports both ends of the range as well.
+
+While the core reset is asserted the phase register and the divider are 0, so
+``res_clk`` is low. The first falling edge of ``clk`` after the release sets
+the phase register, so ``res_clk`` first rises half a core cycle before the
+divider's first rising edge, with a full 8.333 ns high time. Results are still
+sent only once the result domain's own reset has been released through its
+synchroniser, so the first beat is always preceded by at least one full
+``res_clk`` period. The release of the core reset reaches the phase register
+half a core cycle after the rising edge that releases it, so its recovery
+check has half a core cycle. When ``rst_n`` falls while ``res_clk`` is high,
+the phase register clears at once and that ``res_clk`` high time is cut
+short, as the divider did in release 1.0. The host must discard the beat
+taken on that edge.
+
+In test mode the phase register is a scan register of group 2, clocked on the
+rising edge of the group 2 clock at the divider's leaf and stitched next to the
+divider in the same chain. ``res_clk`` then carries ``scan_clk2`` through the
+result clock multiplexer, as in release 1.0.
+
+Release 1.1 is built as an ECO on the routed database of release 1.0. The
+``ID`` register reads 0x0F02 in release 1.0 and 0x0F03 in release 1.1.
 
 Memory BIST
 -----------
