@@ -3,8 +3,10 @@
 # these targets never remake, with the parasitics that sign-off extracted.
 SIGNOFF_RUN ?= $(BUILD)/signoff/run_final
 HANDOFF_RUN ?= W6
-HANDOFF_DIR = $(BUILD)/handoff
-HANDOFF_WORK = $(BUILD)/h_handoff
+HANDOFF_DIR_1.0 = $(BUILD)/handoff
+HANDOFF_DIR_1.1 = $(BUILD)/handoff_v1_1
+HANDOFF_DIR = $(HANDOFF_DIR_$(RELEASE))
+HANDOFF_WORK = $(BUILD)/h_handoff$(if $(filter 1.1,$(RELEASE)),_v1_1)
 HANDOFF_THREADS ?= 4
 # The timer of the read-back and sign-off's differ by up to 17 ps on hold,
 # and the models' tables by up to 20 ps at the result port.
@@ -37,11 +39,19 @@ handoff-run = HANDOFF_DB=$(abspath $(LAYOUT_DIR)/ocala_fpr.odb) HANDOFF_DIR=$(ab
 handoff-spef = $(abspath $(SIGNOFF_RUN))/parasitics/$(1).spef
 handoff-check-run = $(handoff-run) LOG_DIR=$(abspath $(HANDOFF_CHECK_LOGS))
 
-.PHONY: handoff handoff-views handoff-reports handoff-check
+.PHONY: handoff handoff-release handoff-views handoff-reports handoff-check
+
+# Both releases are handed off, one after the other, unless RELEASE is given.
+HANDOFF_RELEASES = $(if $(filter command line,$(origin RELEASE)),$(RELEASE),1.0 1.1)
+
+handoff:
+	for release in $(HANDOFF_RELEASES); do \
+	  $(MAKE) --no-print-directory handoff-release RELEASE=$$release || exit 1; \
+	done
 
 # The steps run one after another, also under make -j, since the check
 # reads the views and the manifest lists everything.
-handoff:
+handoff-release:
 	@test -n "$(HANDOFF_RUN)" || { echo "give HANDOFF_RUN, the sign-off run of the layout"; exit 1; }
 	$(MAKE) --no-print-directory handoff-views
 	$(MAKE) --no-print-directory handoff-check
@@ -59,7 +69,7 @@ handoff-views:
 	mkdir -p $(HANDOFF_DIR)/gds $(HANDOFF_DIR)/spef $(HANDOFF_DIR)/sdc/constraints $(HANDOFF_LOGS) $(HANDOFF_WORK)
 	cp $(LAYOUT_DIR)/ocala_fpr.gds $(HANDOFF_DIR)/gds/
 	{ echo "# constraints/func.sdc without its board driver, written by handoff-views in tools/handoff.mk"; \
-	  grep -v '^set_driving_cell' constraints/func.sdc; } > $(HANDOFF_VIEW_SDC)
+	  grep -v '^set_driving_cell' $(SOURCE_DIR)/constraints/func.sdc; } > $(HANDOFF_VIEW_SDC)
 	! grep -n 'set_driving_cell' $(HANDOFF_VIEW_SDC)
 	for corner in $(HANDOFF_CORNERS); do \
 	  cp $(call handoff-spef,$$corner) $(HANDOFF_DIR)/spef/ocala_fpr_$$corner.spef || exit 1; \
@@ -68,9 +78,9 @@ handoff-views:
 	    RUN_SCRIPT=$(abspath scripts/handoff_views.tcl) RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	done
 	$(handoff-run) RUN_SCRIPT=$(abspath scripts/handoff_abstract.tcl) RUN_LOG_NAME_STEM=abstract
-	cp constraints/*.sdc constraints/*.tcl $(HANDOFF_DIR)/sdc/constraints/
+	cp $(SOURCE_DIR)/constraints/*.sdc $(SOURCE_DIR)/constraints/*.tcl $(HANDOFF_DIR)/sdc/constraints/
 	for mode in $(HANDOFF_MODES); do \
-	  HANDOFF_MODE=$$mode HANDOFF_SDC=$(abspath constraints/$$mode.sdc) SIGNOFF_MODE=$$mode \
+	  HANDOFF_MODE=$$mode HANDOFF_SDC=$(abspath $(SOURCE_DIR)/constraints/$$mode.sdc) SIGNOFF_MODE=$$mode \
 	    $(handoff-run) RUN_SCRIPT=$(abspath scripts/handoff_sdc.tcl) RUN_LOG_NAME_STEM=sdc_$$mode || exit 1; \
 	done
 
@@ -97,14 +107,14 @@ handoff-check:
 	rm -rf $(HANDOFF_CHECK_DIR)
 	mkdir -p $(HANDOFF_CHECK_DIR) $(HANDOFF_CHECK_LOGS)
 	for corner in $(HANDOFF_CORNERS); do \
-	  HANDOFF_CORNER=$$corner HANDOFF_SDC=$(abspath constraints/func.sdc) \
+	  HANDOFF_CORNER=$$corner HANDOFF_SDC=$(abspath $(SOURCE_DIR)/constraints/func.sdc) \
 	    HANDOFF_SPEF=$(call handoff-spef,$$corner) SIGNOFF_MODE=func \
 	    HANDOFF_OUT=$(abspath $(HANDOFF_CHECK_DIR))/flat_$$corner.tsv $(handoff-check-run) \
 	    RUN_SCRIPT=$(abspath scripts/handoff_flat.tcl) RUN_LOG_NAME_STEM=flat_$$corner || exit 1; \
-	  python3 scripts/handoff_wrapper_sdc.py constraints/func.sdc \
+	  python3 scripts/handoff_wrapper_sdc.py $(SOURCE_DIR)/constraints/func.sdc \
 	    $(HANDOFF_CHECK_LIBS)/ocala_fpr_$${corner}_res_clk.sdc > $(HANDOFF_CHECK_DIR)/wrapper_$$corner.sdc || exit 1; \
 	  HANDOFF_CORNER=$$corner HANDOFF_LIB=$(abspath $(HANDOFF_CHECK_LIBS))/ocala_fpr_$$corner.lib \
-	    HANDOFF_LEF=$(abspath $(HANDOFF_CHECK_LEF)) HANDOFF_WRAPPER=$(abspath tests/handoff/ocala_fpr_wrapper.v) \
+	    HANDOFF_LEF=$(abspath $(HANDOFF_CHECK_LEF)) HANDOFF_WRAPPER=$(abspath $(SOURCE_DIR)/tests/handoff/ocala_fpr_wrapper.v) \
 	    HANDOFF_SDC=$(abspath $(HANDOFF_CHECK_DIR))/wrapper_$$corner.sdc SIGNOFF_MODE=func \
 	    HANDOFF_RES_CLK=$(abspath $(HANDOFF_CHECK_LIBS))/ocala_fpr_$${corner}_res_clk.sdc \
 	    HANDOFF_OUT=$(abspath $(HANDOFF_CHECK_DIR))/model_$$corner.tsv $(handoff-check-run) \

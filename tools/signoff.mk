@@ -2,9 +2,11 @@
 SIGNOFF_STAGE ?= final
 LAYOUT_DIR = $(BUILD)/$(SIGNOFF_STAGE)
 CHECK_DIR = $(BUILD)/checks/$(SIGNOFF_STAGE)
-SIGNOFF_OUT = $(BUILD)/signoff/run_$(SIGNOFF_STAGE)
+SIGNOFF_OUT ?= $(BUILD)/signoff/run_$(SIGNOFF_STAGE)
 LAYOUT_TARGET = $(if $(filter final,$(SIGNOFF_STAGE)),gds,place)
-OWN_CHECKS = scan-sim reset-sim ir-drop hold-buffers floorplan-check
+OWN_CHECKS_1.0 = scan-sim reset-sim ir-drop hold-buffers floorplan-check
+OWN_CHECKS_1.1 = $(OWN_CHECKS_1.0) port-timing host-sim
+OWN_CHECKS = $(OWN_CHECKS_$(RELEASE))
 
 # The layout is read as it stands and never remade here, since its make
 # rules would run the flow again.
@@ -37,7 +39,7 @@ floorplan-check:
 	@$(layout-present)
 	$(if $(filter-out place,$(SIGNOFF_STAGE)),$(MAKE) --no-print-directory floorplan-check \
 	  SIGNOFF_STAGE=place LAYOUT_DIR=$(BUILD)/place CHECK_DIR=$(BUILD)/checks/place)
-	LAYOUT_STAGE=$(SIGNOFF_STAGE) $(layout-run) \
+	LAYOUT_STAGE=$(SIGNOFF_STAGE) SIGNOFF_CONFIG=$(abspath $(SIGNOFF_CONFIG)) $(layout-run) \
 	  RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) RUN_LOG_NAME_STEM=floorplan_$(SIGNOFF_STAGE)
 
 # static drop of each load, then the higher one with its margin
@@ -52,14 +54,14 @@ ir-run = QT_QPA_PLATFORM=offscreen $(layout-run) OPENROAD_EXE=$(shell command -v
   LOG_DIR=$(abspath $(CHECK_DIR)/ir) RUN_SCRIPT=$(abspath scripts/ir_drop.tcl)
 
 ir-drop: activity-workload activity-scan
-	LOAD_NAME=workload LOAD_MODE=func LOAD_SDC=$(abspath constraints/func.sdc) \
+	LOAD_NAME=workload LOAD_MODE=func LOAD_SDC=$(abspath $(SOURCE_DIR)/constraints/func.sdc) \
 	  LOAD_SCOPE=ocala_fpr_tb/dut LOAD_VCD=$(abspath $(CHECK_DIR)/ir/workload.vcd) \
 	  IR_DIR=$(abspath $(CHECK_DIR)/ir) $(ir-run) RUN_LOG_NAME_STEM=ir_workload_$(SIGNOFF_STAGE)
-	LOAD_NAME=scan LOAD_MODE=shift LOAD_SDC=$(abspath constraints/shift.sdc) \
+	LOAD_NAME=scan LOAD_MODE=shift LOAD_SDC=$(abspath $(SOURCE_DIR)/constraints/shift.sdc) \
 	  LOAD_SCOPE=scan_tb/dut LOAD_VCD=$(abspath $(CHECK_DIR)/ir/scan.vcd) \
 	  IR_DIR=$(abspath $(CHECK_DIR)/ir) $(ir-run) RUN_LOG_NAME_STEM=ir_scan_$(SIGNOFF_STAGE)
 	rm -f $(CHECK_DIR)/ir/*.vcd
-	python3 scripts/ir_report.py $(CHECK_DIR)/ir signoff/ocala_fpr.toml
+	python3 scripts/ir_report.py $(CHECK_DIR)/ir $(SIGNOFF_CONFIG)
 	python3 scripts/ir_summary.py $(CHECK_DIR)/ir
 
 # the drop maps of the higher load, reduced for runs/
@@ -82,15 +84,35 @@ drc-full:
 	signoff run $(DRC_FULL_DIR)/ocala_fpr.toml -D stage=$(SIGNOFF_STAGE) --only drc --out $(DRC_FULL_OUT)
 
 # from sources to a verdict
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run's figures.
+# Both releases are signed off, one after the other, unless RELEASE is given.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run's figures. 1.1
+# reuses the 1.0 layout that the same call has just built, since making it
+# again would only repeat the GDS.
+SIGNOFF_RELEASES = $(if $(filter command line,$(origin RELEASE)),$(RELEASE),1.0 1.1)
+
+.PHONY: signoff-release
+
+signoff:
+	status=0; base=; \
+	for release in $(SIGNOFF_RELEASES); do \
+	  $(MAKE) --no-print-directory signoff-release RELEASE=$$release ECO_BASE_BUILT=$$base || status=1; \
+	  base=1; \
+	done; \
+	exit $$status
+
 # Sign-off runs in the background while the own checks run, and each own
 # check keeps going after another fails, so that the summary has them all.
-signoff:
+signoff-release:
 	$(MAKE) --no-print-directory synth
+ifeq ($(RELEASE),1.1)
+	$(if $(ECO_BASE_BUILT),,$(MAKE) --no-print-directory place gds)
+	$(MAKE) --no-print-directory -o $(FINAL_DIR)/ocala_fpr.def eco-synth eco-gds
+else
 	$(MAKE) --no-print-directory place $(LAYOUT_TARGET)
+endif
 	rm -rf $(CHECK_DIR)
 	mkdir -p $(CHECK_DIR)
-	{ signoff run signoff/ocala_fpr.toml -D stage=$(SIGNOFF_STAGE) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
+	{ signoff run $(SIGNOFF_CONFIG) -D stage=$(SIGNOFF_STAGE) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
 	    > $(CHECK_DIR)/signoff.log 2>&1; echo $$? > $(CHECK_DIR)/signoff.status; } & \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check > $(CHECK_DIR)/$$check.log 2>&1; \

@@ -11,13 +11,13 @@ SIM_MODELS = $(KIT_LIB)/sg13g2_stdcell/verilog/sg13g2_udp.v \
              $(KIT_LIB)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
              tests/models/bondpad_70x70.v
 NETLIST_SIM = $(POPPY) sim -nospecify --seed $(SIM_SEED)
-BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))')
 
 .PHONY: scan-sim reset-sim activity-workload activity-scan
 
 # shift and capture through every chain
 scan-sim: scan-chains
-	$(NETLIST_SIM) --top scan_tb +incdir+$(CHECK_DIR)/scan tests/scan/scan_tb.sv \
+	$(NETLIST_SIM) --top scan_tb +incdir+$(CHECK_DIR)/scan $(SOURCE_DIR)/tests/scan/scan_tb.sv \
 	  $(LAYOUT_DIR)/ocala_fpr.v $(SIM_MODELS) > $(CHECK_DIR)/scan/scan_sim.log 2>&1; \
 	  status=$$?; grep -E '^(chain|capture|ERROR|SCAN)' $(CHECK_DIR)/scan/scan_sim.log; \
 	  grep -q '^SCAN PASS' $(CHECK_DIR)/scan/scan_sim.log && exit $$status; exit 1
@@ -26,7 +26,7 @@ scan-sim: scan-chains
 reset-sim:
 	@$(layout-present)
 	mkdir -p $(CHECK_DIR)/reset
-	$(NETLIST_SIM) --top reset_tb tests/reset/reset_tb.sv $(LAYOUT_DIR)/ocala_fpr.v $(SIM_MODELS) \
+	$(NETLIST_SIM) --top reset_tb $(SOURCE_DIR)/tests/reset/reset_tb.sv $(LAYOUT_DIR)/ocala_fpr.v $(SIM_MODELS) \
 	  > $(CHECK_DIR)/reset/reset_sim.log 2>&1; \
 	  status=$$?; grep -E '^(reset|ERROR|RESET)' $(CHECK_DIR)/reset/reset_sim.log; \
 	  grep -q '^RESET PASS' $(CHECK_DIR)/reset/reset_sim.log && exit $$status; exit 1
@@ -37,14 +37,14 @@ activity-workload:
 	@$(layout-present)
 	mkdir -p $(CHECK_DIR)/ir
 	$(NETLIST_SIM) --top ocala_fpr_tb --top workload_window +test=workload \
-	  +vcd=$(CHECK_DIR)/ir/workload.vcd tests/power/workload_window.sv $(BENCH_FILES) \
+	  +vcd=$(CHECK_DIR)/ir/workload.vcd $(SOURCE_DIR)/tests/power/workload_window.sv $(BENCH_FILES) \
 	  $(LAYOUT_DIR)/ocala_fpr.v $(SIM_MODELS) > $(CHECK_DIR)/ir/workload_sim.log 2>&1
 	grep '^WINDOW' $(CHECK_DIR)/ir/workload_sim.log
 
 activity-scan: scan-chains
 	mkdir -p $(CHECK_DIR)/ir
 	$(NETLIST_SIM) --top scan_tb +incdir+$(CHECK_DIR)/scan +vcd=$(CHECK_DIR)/ir/scan.vcd \
-	  tests/scan/scan_tb.sv $(LAYOUT_DIR)/ocala_fpr.v $(SIM_MODELS) > $(CHECK_DIR)/ir/scan_sim.log 2>&1
+	  $(SOURCE_DIR)/tests/scan/scan_tb.sv $(LAYOUT_DIR)/ocala_fpr.v $(SIM_MODELS) > $(CHECK_DIR)/ir/scan_sim.log 2>&1
 
 # memory BIST through SPI on the routed netlist
 # Poppy takes SDF. Each sign-off corner runs with delays written from the
@@ -57,7 +57,7 @@ BIST_DELAYS_slow_1p08V_125C = max
 BIST_DELAYS_fast_1p32V_m40C = min
 BIST_DIR = $(CHECK_DIR)/bist
 BIST_SIM = $(POPPY) sim --seed $(SIM_SEED) --threads $(BIST_THREADS) --build-threads $(BIST_THREADS) --top bist_tb
-BIST_FILES = tests/bist/bist_tb.sv $(LAYOUT_DIR)/ocala_fpr.v
+BIST_FILES = $(SOURCE_DIR)/tests/bist/bist_tb.sv $(LAYOUT_DIR)/ocala_fpr.v
 BIST_PLUSARGS ?=
 
 # one stuck-at-1 cell in one memory
@@ -91,7 +91,7 @@ $(addprefix bist-sim-,$(BIST_CORNERS)): bist-sim-%:
 	@$(layout-present)
 	test -f $(SIGNOFF_RUN)/parasitics/$*.spef
 	mkdir -p $(BIST_DIR)
-	SIGNOFF_MODE=bist LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) SDF_SDC=$(abspath constraints/bist.sdc) \
+	SIGNOFF_MODE=bist LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) SDF_SDC=$(abspath $(SOURCE_DIR)/constraints/bist.sdc) \
 	  SDF_SPEF=$(abspath $(SIGNOFF_RUN)/parasitics/$*.spef) SDF_FILE=$(abspath $(BIST_DIR)/ocala_fpr_$*.sdf) \
 	  $(PNR_RUN) RUN_SCRIPT=$(abspath scripts/write_sdf.tcl) RUN_LOG_NAME_STEM=write_sdf_$* \
 	  LOG_DIR=$(abspath $(BIST_DIR)) CORNERS=$(firstword $(subst _, ,$*)) NUM_CORES=$(BIST_THREADS) \
@@ -117,7 +117,7 @@ bist-sim-nodelay:
 bist-sim-fault:
 	@$(layout-present)
 	rm -rf $(BIST_DIR)/fault
-	python3 tests/bist/sram_fault.py $(BIST_DIR)/fault $(BIST_CORE_MODELS)
+	python3 $(SOURCE_DIR)/tests/bist/sram_fault.py $(BIST_DIR)/fault $(BIST_CORE_MODELS)
 	$(BIST_SIM) -nospecify +sram_fault=$(BIST_FAULT) +sram_fault_address=$(BIST_FAULT_ADDRESS) \
 	  +sram_fault_bit=$(BIST_FAULT_BIT) $(BIST_FILES) $(filter-out $(BIST_CORE_MODELS),$(SIM_MODELS)) \
 	  $(BIST_DIR)/fault/*.sv > $(BIST_FAULT_LOG) 2>&1; \

@@ -1,0 +1,97 @@
+# release 1.1: the result port ECO on the routed database of release 1.0
+# The patches in eco/ are applied to a copy of the sources, which is then
+# synthesized for the equivalence checks and for the ECO's new logic. The
+# layout starts from 1.0's final database and changes only what the ECO
+# stage script adds.
+ECO_DIR = $(BUILD)/eco
+ECO_SRC = $(ECO_DIR)/src
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_COPIED = rtl constraints tb model tests design.json
+ECO_SYNTH_DIR = $(ECO_DIR)/synth
+ECO_NETLIST = $(ECO_SYNTH_DIR)/ocala_fpr.v
+ECO_VARIANT = v1_1
+ECO_RESULTS = $(PNR_WORK)/results/ihp-sg13g2/ocala_fpr/$(ECO_VARIANT)
+ECO_LOGS = $(PNR_WORK)/logs/ihp-sg13g2/ocala_fpr/$(ECO_VARIANT)
+ECO_FINAL = $(ECO_DIR)/final
+ECO_RUN = PLACE_DIR=$(abspath $(PLACE_DIR)) $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run SHELL=/bin/bash .SHELLFLAGS="-o pipefail -c"
+ECO_ORFS = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT)
+
+.PHONY: eco-src eco-synth eco-layout eco-gds eco
+
+# patched sources
+# design.json of the copy names its files from the checkout's root, as the
+# ECO's sign-off configuration reads them.
+$(ECO_DIR)/design.json: $(ECO_PATCHES) $(shell git ls-files $(ECO_COPIED) 2>/dev/null)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r $(ECO_COPIED) $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	python3 -c 'import json, sys; \
+	  d = json.load(open(sys.argv[1])); p = sys.argv[2] + "/"; \
+	  d["files"] = [p + f for f in d["files"]]; d["bench"]["files"] = [p + f for f in d["bench"]["files"]]; \
+	  d["spec"] = "doc/spec.rst"; d["model"] = p + d["model"]; d["flow"]["sdc"] = [p + f for f in d["flow"]["sdc"]]; \
+	  json.dump(d, open(sys.argv[3], "w"), indent=2)' $(ECO_SRC)/design.json $(ECO_SRC) $@
+
+eco-src: $(ECO_DIR)/design.json
+
+# The copy is made afresh whenever a patch or source changes, so synthesis
+# and layout follow the content of its RTL and constraints, not their dates.
+$(ECO_DIR)/design.md5: $(ECO_DIR)/design.json
+	cd $(ECO_SRC) && cat rtl/*.sv constraints/*.sdc constraints/*.tcl | md5sum > $(abspath $@).new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# synthesis of the patched RTL, from the copy's root so that it reads the
+# copy's constraints
+$(ECO_NETLIST): $(ECO_DIR)/design.md5 tools/synth.tcl
+	rm -rf $(ECO_SYNTH_DIR)
+	mkdir -p $(ECO_SYNTH_DIR)
+	python3 -c 'import json; print("\n".join(json.load(open("$(ECO_SRC)/design.json"))["files"]))' > $(ECO_SYNTH_DIR)/sources.txt
+	cd $(ECO_SRC) && gatesyn $(abspath tools/synth.tcl) $(abspath $(ECO_SYNTH_DIR)) $(abspath $(ECO_SYNTH_DIR))/sources.txt $(THREADS) \
+	  > $(abspath $(ECO_SYNTH_DIR))/synth.log 2>&1 || { tail -n 40 $(abspath $(ECO_SYNTH_DIR))/synth.log; exit 1; }
+	grep -E '^(cells|registers|area|worst slack|total negative slack) ' $(ECO_SYNTH_DIR)/synth.log
+
+eco-synth: $(ECO_NETLIST)
+
+# the ECO stage on 1.0's final database
+# Its result is the variant's 6_1_fill.odb, from which the flow's own final
+# report writes the DEF, netlist and parasitics as it does for 1.0.
+$(ECO_RESULTS)/6_1_fill.odb: $(FINAL_DIR)/ocala_fpr.def $(ECO_DIR)/design.md5 flow/eco_result_port.tcl flow/spef_ports.tcl
+	mkdir -p $(ECO_RESULTS)
+	ECO_START_DB=$(abspath $(FINAL_DIR)/ocala_fpr.odb) ECO_SDC=$(abspath $(ECO_SRC)/constraints/func.sdc) \
+	  $(ECO_RUN) RUN_SCRIPT=$(abspath flow/eco_result_port.tcl) RUN_LOG_NAME_STEM=6_1_eco_result_port
+	grep -E '^eco:' $(ECO_LOGS)/6_1_eco_result_port.log
+
+$(ECO_FINAL)/ocala_fpr.def: $(ECO_RESULTS)/6_1_fill.odb flow/final_timing.tcl
+	rm -f $(ECO_LOGS)/6_report.log
+	$(ECO_ORFS) do-6_report
+	mkdir -p $(@D)
+	cp $(ECO_RESULTS)/6_final.odb $(ECO_FINAL)/ocala_fpr.odb
+	cp $(ECO_RESULTS)/6_final.v $(ECO_FINAL)/ocala_fpr.v
+	cp $(ECO_RESULTS)/6_final.spef $(ECO_FINAL)/ocala_fpr.spef
+	cp $(ECO_RESULTS)/6_final.def $@
+	for corner in slow fast; do \
+	  FINAL_DIR=$(abspath $(ECO_FINAL)) SDC_FILE=$(abspath $(ECO_SRC)/constraints/func.sdc) $(ECO_RUN) \
+	    RUN_SCRIPT=$(abspath flow/final_timing.tcl) RUN_LOG_NAME_STEM=6_timing_$$corner CORNERS=$$corner || exit 1; \
+	done
+	head -n 6 $(ECO_FINAL)/ocala_fpr_timing_slow.rpt $(ECO_FINAL)/ocala_fpr_timing_fast.rpt
+
+eco-layout: $(ECO_FINAL)/ocala_fpr.def
+
+# GDS with seal ring and fill, as for 1.0
+$(ECO_RESULTS)/6_final.gds: $(ECO_FINAL)/ocala_fpr.def
+	$(ECO_ORFS) do-gds
+
+$(ECO_RESULTS)/6_2_seal.gds: $(ECO_RESULTS)/6_final.gds
+	set -- $$(awk '/^DIEAREA/ { print $$7 / 1000, $$8 / 1000 }' $(ECO_FINAL)/ocala_fpr.def); \
+	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$$2 -rd height=$$1 \
+	  -rd input=$< -rd output=$@ > $(ECO_LOGS)/6_2_seal.log 2>&1 \
+	  || { tail -n 20 $(ECO_LOGS)/6_2_seal.log; exit 1; }
+
+$(ECO_FINAL)/ocala_fpr.gds: $(ECO_RESULTS)/6_2_seal.gds scripts/seal_fill.py
+	$(KIT_KLAYOUT) -r scripts/seal_fill.py -rd input=$< -rd output=$@ -rd threads=$(THREADS) \
+	  > $(ECO_LOGS)/6_3_fill.log 2>&1 || { tail -n 20 $(ECO_LOGS)/6_3_fill.log; exit 1; }
+	tail -n 16 $(ECO_LOGS)/6_3_fill.log
+
+eco-gds: $(ECO_FINAL)/ocala_fpr.gds
+
+eco: eco-synth eco-gds
