@@ -73,9 +73,12 @@ foreach edge {early late} {
     error "no $edge latency in $::env(HANDOFF_RES_CLK)"
   }
 }
+if {![regexp {# reference edge: (rise|fall)} $text -> reference]} {
+  error "no reference edge in $::env(HANDOFF_RES_CLK)"
+}
 set clk_pin [get_pins u_chip/clk]
-set early [expr {$delay(early) + [get_property $clk_pin arrival_min_rise]}]
-set late [expr {$delay(late) + [get_property $clk_pin arrival_max_rise]}]
+set early [expr {$delay(early) + [get_property $clk_pin arrival_min_$reference]}]
+set late [expr {$delay(late) + [get_property $clk_pin arrival_max_$reference]}]
 set_clock_latency -source -early $early [get_clocks res_clk]
 set_clock_latency -source -late $late [get_clocks res_clk]
 

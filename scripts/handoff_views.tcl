@@ -18,20 +18,30 @@ write_timing_model -library_name ocala_fpr_$corner -cell_name ocala_fpr $model
 stamp_file $model "/* ocala_fpr at $corner, functional mode, written by scripts/handoff_views.tcl */"
 
 # forwarded result clock
-# res_clk leaves the chip as a clock from the divider, and the model has no
-# arc into it, so its delay from the clk pin is written beside the model.
-# The report times the design before the arrivals are read.
+# res_clk leaves the chip as a clock derived from clk, and the model has no
+# arc into it, so its waveform and its delay from the clk pin are written
+# beside the model. In release 1.0 it rises with a rising edge of clk, in
+# release 1.1 with a falling one, and the latency counts from that edge. The
+# report times the design before the arrivals are read.
 report_worst_slack -max -digits 4
 set res_clock [get_clocks res_clk]
 set period [get_property $res_clock period]
-set early [get_property [get_ports res_clk] arrival_min_rise]
-set late [get_property [get_ports res_clk] arrival_max_rise]
+lassign [$res_clock waveform] rise fall
+set rise [expr {$rise * 1e9}]
+set fall [expr {$fall * 1e9}]
+set core_period [get_property [get_clocks clk_core] period]
+set half_cycles [expr {round($rise / ($core_period / 2.0))}]
+set reference [expr {$half_cycles % 2 ? "fall" : "rise"}]
+set early [expr {[get_property [get_ports res_clk] arrival_min_rise] - $rise}]
+set late [expr {[get_property [get_ports res_clk] arrival_max_rise] - $rise}]
 set channel [open $lib_dir/ocala_fpr_${corner}_res_clk.sdc w]
 puts $channel "# res_clk of ocala_fpr at $corner into the board load, written by scripts/handoff_views.tcl"
-puts $channel "# The Liberty model has no arc into res_clk. The latencies count from the rising edge"
-puts $channel "# at the chip's clk pin, so the top adds the arrival of clk there. res_d and res_valid"
-puts $channel "# leave on every second rising edge of clk, as res_clk rises."
-puts $channel [format "create_clock -name res_clk -period %.6f \[get_ports res_clk\]" $period]
+puts $channel "# The Liberty model has no arc into res_clk. The latencies count from the $reference edge"
+puts $channel "# at the chip's clk pin that starts each res_clk high time, so the top adds the arrival"
+puts $channel "# of that edge of clk there. res_d and res_valid leave on every second rising edge of clk."
+puts $channel "# reference edge: $reference"
+puts $channel [format "create_clock -name res_clk -period %.6f -waveform {%.6f %.6f} \[get_ports res_clk\]" \
+  $period $rise $fall]
 puts $channel [format "set_clock_latency -source -early %.6f \[get_clocks res_clk\]" $early]
 puts $channel [format "set_clock_latency -source -late %.6f \[get_clocks res_clk\]" $late]
 puts $channel "set_multicycle_path -setup -start 2 -from \[get_clocks clk_core\] -to \[get_clocks res_clk\]"
