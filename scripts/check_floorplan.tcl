@@ -1,6 +1,7 @@
 set project [file dirname [file dirname [file normalize [info script]]]]
 source $project/flow/pinout.tcl
 source $project/flow/clock_groups.tcl
+source $project/scripts/scan_clock_group.tcl
 source $project/scripts/pad_points.tcl
 
 read_lef $::env(TECH_LEF)
@@ -422,7 +423,7 @@ for {set k 0} {$k < 8} {incr k} {
       break
     }
     incr length
-    set inst_group [clock_group $inst]
+    set inst_group [scan_clock_group $inst]
     if {$inst_group > $group || $inst_group < 0} {
       lappend chain_faults "chain $k steps from group $group to $inst_group"
     }

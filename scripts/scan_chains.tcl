@@ -1,5 +1,6 @@
 set project [file dirname [file dirname [file normalize [info script]]]]
 source $project/flow/clock_groups.tcl
+source $project/scripts/scan_clock_group.tcl
 
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
@@ -91,7 +92,7 @@ for {set k 0} {$k < 8} {incr k} {
     if {$parity} {
       lappend faults "chain $k inverts before register $position"
     }
-    set group [clock_group $inst]
+    set group [scan_clock_group $inst]
     if {$group < 0} {
       lappend faults "chain $k register $position has no clock root"
     } else {

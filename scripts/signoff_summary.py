@@ -8,6 +8,8 @@ FIGURES = {
     "ir-drop": r"^(load|pass|FAIL|note|ir drop|no layout)",
     "hold-buffers": r"^(pass|FAIL)  hold buffers|^no layout",
     "floorplan-check": r"^(FAIL|note|floorplan check)|^no layout",
+    "port-timing": r"^(PORT (PASS|FAIL)|worst|duty)",
+    "host-sim": r"^(HOST (PASS|FAIL|violations|worst)|ERROR)",
 }
 
 
