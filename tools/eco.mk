@@ -70,7 +70,7 @@ $(ECO_FINAL)/ocala_fpr.def: $(ECO_RESULTS)/6_1_fill.odb flow/final_timing.tcl
 	cp $(ECO_RESULTS)/6_final.spef $(ECO_FINAL)/ocala_fpr.spef
 	cp $(ECO_RESULTS)/6_final.def $@
 	for corner in slow fast; do \
-	  FINAL_DIR=$(abspath $(ECO_FINAL)) SDC_FILE=$(abspath $(ECO_SRC)/constraints/func.sdc) $(ECO_RUN) \
+	  FINAL_DIR=$(abspath $(ECO_FINAL)) $(ECO_RUN) SDC_FILE=$(abspath $(ECO_SRC)/constraints/func.sdc) \
 	    RUN_SCRIPT=$(abspath flow/final_timing.tcl) RUN_LOG_NAME_STEM=6_timing_$$corner CORNERS=$$corner || exit 1; \
 	done
 	head -n 6 $(ECO_FINAL)/ocala_fpr_timing_slow.rpt $(ECO_FINAL)/ocala_fpr_timing_fast.rpt

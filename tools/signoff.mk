@@ -4,9 +4,10 @@ LAYOUT_DIR = $(BUILD)/$(SIGNOFF_STAGE)
 CHECK_DIR = $(BUILD)/checks/$(SIGNOFF_STAGE)
 SIGNOFF_OUT ?= $(BUILD)/signoff/run_$(SIGNOFF_STAGE)
 LAYOUT_TARGET = $(if $(filter final,$(SIGNOFF_STAGE)),gds,place)
-OWN_CHECKS_1.0 = scan-sim reset-sim ir-drop hold-buffers floorplan-check
-OWN_CHECKS_1.1 = $(OWN_CHECKS_1.0) port-timing host-sim
-OWN_CHECKS = $(OWN_CHECKS_$(RELEASE))
+OWN_CHECKS = scan-sim reset-sim ir-drop hold-buffers floorplan-check
+# the result port of 1.1 at the pads, which reads sign-off's parasitics
+LATE_CHECKS_1.1 = port-timing host-sim
+LATE_CHECKS = $(LATE_CHECKS_$(RELEASE))
 
 # The layout is read as it stands and never remade here, since its make
 # rules would run the flow again.
@@ -20,11 +21,11 @@ scan-chains:
 	@$(layout-present)
 	mkdir -p $(CHECK_DIR)/scan
 	SCAN_DIR=$(abspath $(CHECK_DIR)/scan) $(layout-run) \
-	  RUN_SCRIPT=$(abspath scripts/scan_chains.tcl) RUN_LOG_NAME_STEM=scan_chains_$(SIGNOFF_STAGE)
+	  RUN_SCRIPT=$(abspath scripts/scan_chains.tcl) RUN_LOG_NAME_STEM=scan_chains_$(subst /,_,$(SIGNOFF_STAGE))
 
 hold-buffers:
 	@$(layout-present)
-	$(layout-run) RUN_SCRIPT=$(abspath scripts/hold_buffers.tcl) RUN_LOG_NAME_STEM=hold_buffers_$(SIGNOFF_STAGE)
+	$(layout-run) RUN_SCRIPT=$(abspath scripts/hold_buffers.tcl) RUN_LOG_NAME_STEM=hold_buffers_$(subst /,_,$(SIGNOFF_STAGE))
 
 # supply feed points for sign-off's IR check, read from the layout
 # The points in signoff/ocala_fpr.toml must lie on the pad wires, so they are
@@ -32,7 +33,7 @@ hold-buffers:
 # they differ from the layout's.
 power-sources:
 	@$(layout-present)
-	$(layout-run) RUN_SCRIPT=$(abspath scripts/power_sources.tcl) RUN_LOG_NAME_STEM=power_sources_$(SIGNOFF_STAGE)
+	$(layout-run) RUN_SCRIPT=$(abspath scripts/power_sources.tcl) RUN_LOG_NAME_STEM=power_sources_$(subst /,_,$(SIGNOFF_STAGE))
 
 # the placed layout too, which alone is held to the planned utilization
 floorplan-check:
@@ -40,7 +41,7 @@ floorplan-check:
 	$(if $(filter-out place,$(SIGNOFF_STAGE)),$(MAKE) --no-print-directory floorplan-check \
 	  SIGNOFF_STAGE=place LAYOUT_DIR=$(BUILD)/place CHECK_DIR=$(BUILD)/checks/place)
 	LAYOUT_STAGE=$(SIGNOFF_STAGE) SIGNOFF_CONFIG=$(abspath $(SIGNOFF_CONFIG)) $(layout-run) \
-	  RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) RUN_LOG_NAME_STEM=floorplan_$(SIGNOFF_STAGE)
+	  RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) RUN_LOG_NAME_STEM=floorplan_$(subst /,_,$(SIGNOFF_STAGE))
 
 # static drop of each load, then the higher one with its margin
 # Power and drop come from openroad, as in sign-off. On the same placed design
@@ -56,10 +57,10 @@ ir-run = QT_QPA_PLATFORM=offscreen $(layout-run) OPENROAD_EXE=$(shell command -v
 ir-drop: activity-workload activity-scan
 	LOAD_NAME=workload LOAD_MODE=func LOAD_SDC=$(abspath $(SOURCE_DIR)/constraints/func.sdc) \
 	  LOAD_SCOPE=ocala_fpr_tb/dut LOAD_VCD=$(abspath $(CHECK_DIR)/ir/workload.vcd) \
-	  IR_DIR=$(abspath $(CHECK_DIR)/ir) $(ir-run) RUN_LOG_NAME_STEM=ir_workload_$(SIGNOFF_STAGE)
+	  IR_DIR=$(abspath $(CHECK_DIR)/ir) $(ir-run) RUN_LOG_NAME_STEM=ir_workload_$(subst /,_,$(SIGNOFF_STAGE))
 	LOAD_NAME=scan LOAD_MODE=shift LOAD_SDC=$(abspath $(SOURCE_DIR)/constraints/shift.sdc) \
 	  LOAD_SCOPE=scan_tb/dut LOAD_VCD=$(abspath $(CHECK_DIR)/ir/scan.vcd) \
-	  IR_DIR=$(abspath $(CHECK_DIR)/ir) $(ir-run) RUN_LOG_NAME_STEM=ir_scan_$(SIGNOFF_STAGE)
+	  IR_DIR=$(abspath $(CHECK_DIR)/ir) $(ir-run) RUN_LOG_NAME_STEM=ir_scan_$(subst /,_,$(SIGNOFF_STAGE))
 	rm -f $(CHECK_DIR)/ir/*.vcd
 	python3 scripts/ir_report.py $(CHECK_DIR)/ir $(SIGNOFF_CONFIG)
 	python3 scripts/ir_summary.py $(CHECK_DIR)/ir
@@ -119,4 +120,9 @@ endif
 	  echo $$? > $(CHECK_DIR)/$$check.status; \
 	done; \
 	wait
-	python3 scripts/signoff_summary.py $(CHECK_DIR) signoff/pending $(OWN_CHECKS)
+	for check in $(LATE_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check PORT_DIR=$(CHECK_DIR)/port HOST_DIR=$(CHECK_DIR)/host \
+	    > $(CHECK_DIR)/$$check.log 2>&1; \
+	  echo $$? > $(CHECK_DIR)/$$check.status; \
+	done
+	python3 scripts/signoff_summary.py $(CHECK_DIR) signoff/pending $(OWN_CHECKS) $(LATE_CHECKS)
