@@ -86,7 +86,7 @@ Commands
 .. code-block:: text
 
    make bist-sim CHECK_DIR=build/h_bist/checks \
-     SIGNOFF_RUN=/var/cache/ocala/w6/build/signoff/run_final
+     SIGNOFF_RUN=build/signoff/run_final
    make bist-sim-nodelay CHECK_DIR=build/h_bist/checks
    make bist-sim-fault CHECK_DIR=build/h_bist/checks
    make bist-sim-fault CHECK_DIR=build/h_bist/checks_ring_a2 \

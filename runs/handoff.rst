@@ -4,7 +4,7 @@ Hand-off views, run H1
 Run H1 made the hand-off views of the W6 layout (built from commit 6cf7c7c)
 from the working tree at 4bd422e, at 4 threads::
 
-    make handoff SIGNOFF_RUN=/var/cache/ocala/w6/build/signoff/run_final
+    make handoff SIGNOFF_RUN=build/signoff/run_final
 
 The views and the read-back were written, and the read-back passed
 (``105 passed, 0 failed``). The target then stopped, as it must, at the first
@@ -215,7 +215,7 @@ Damaged views
 A copy of the slow model in which the late cell_rise table of res_d[4]'s
 arc from clk was scaled by 1.1 (build/h_handoff/damaged/lib)::
 
-    make handoff-check SIGNOFF_RUN=/var/cache/ocala/w6/build/signoff/run_final \
+    make handoff-check SIGNOFF_RUN=build/signoff/run_final \
       HANDOFF_CHECK_LIBS=build/h_handoff/damaged/lib \
       HANDOFF_CHECK_DIR=build/h_handoff/damaged/check_lib \
       HANDOFF_CHECK_LOGS=build/h_handoff/damaged/logs_lib

@@ -409,18 +409,18 @@ Commands
 .. code-block:: text
 
    make hold-before
-   make hold-cost SIGNOFF_RUN=/var/cache/ocala/w6/build/signoff/run_final
-   make hold-endpoints SIGNOFF_RUN=/var/cache/ocala/w6/build/signoff/run_final
+   make hold-cost SIGNOFF_RUN=build/signoff/run_final
+   make hold-endpoints SIGNOFF_RUN=build/signoff/run_final
 
 ``hold-before`` took 43 s on 4 threads, ``hold-cost`` 6 s and
 ``hold-endpoints`` 9 s. Both report scripts fail when the SPEF cannot be read,
 and hold_cost.tcl also fails when a database holds no hold buffers::
 
-   make hold-cost SIGNOFF_RUN=/var/cache/ocala/w6/build/signoff/run_missing
-   FAIL  hold cost: cannot read the SPEF /var/cache/ocala/w6/build/signoff/run_missing/parasitics/slow_1p08V_125C.spef
+   make hold-cost SIGNOFF_RUN=build/signoff/run_missing
+   FAIL  hold cost: cannot read the SPEF .../build/signoff/run_missing/parasitics/slow_1p08V_125C.spef
 
-   make hold-endpoints SIGNOFF_RUN=/var/cache/ocala/w6/build/signoff/run_missing
-   FAIL  hold endpoints: cannot read the SPEF /var/cache/ocala/w6/build/signoff/run_missing/parasitics/fast_1p32V_m40C.spef
+   make hold-endpoints SIGNOFF_RUN=build/signoff/run_missing
+   FAIL  hold endpoints: cannot read the SPEF .../build/signoff/run_missing/parasitics/fast_1p32V_m40C.spef
 
    hold_cost.tcl on 2_floorplan.odb
    FAIL  hold cost: no hold buffers in .../base/2_floorplan.odb
