@@ -30,6 +30,8 @@ include tools/signoff.mk
 include tools/timing.mk
 include tools/handoff.mk
 include tools/eco.mk
+include tools/port_timing.mk
+include tools/host_sim.mk
 
 # continuous integration, as the README's test command runs it
 ci:
