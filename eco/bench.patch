@@ -357,13 +357,12 @@ diff -ruN a/tests/reset/reset_tb.sv b/tests/reset/reset_tb.sv
    bit watching = 0;
 --- a/design.json
 +++ b/design.json
-@@ -88,7 +88,8 @@
+@@ -83,7 +83,7 @@
+       "+test=bist",
+       "+test=reset_rst",
+       "+test=reset_rx",
+-      "+test=reset_spi",
++      "+test=reset_spi,host",
+       "+test=reset_all",
        "+test=stress",
        "+test=memstart",
-       "+test=edges",
--      "+test=review"
-+      "+test=review",
-+      "+test=host"
-     ],
-     "timescale": "1ns/1ps"
-   },
