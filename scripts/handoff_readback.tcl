@@ -76,9 +76,13 @@ foreach edge {early late} {
 if {![regexp {# reference edge: (rise|fall)} $text -> reference]} {
   error "no reference edge in $::env(HANDOFF_RES_CLK)"
 }
+# An arrival of the falling edge includes the edge's own time in the
+# waveform of clk, which the waveform of res_clk already holds.
 set clk_pin [get_pins u_chip/clk]
-set early [expr {$delay(early) + [get_property $clk_pin arrival_min_$reference]}]
-set late [expr {$delay(late) + [get_property $clk_pin arrival_max_$reference]}]
+lassign [[get_clocks clk_core] waveform] clk_rise clk_fall
+set edge_time [expr {$reference eq "fall" ? $clk_fall * 1e9 : $clk_rise * 1e9}]
+set early [expr {$delay(early) + [get_property $clk_pin arrival_min_$reference] - $edge_time}]
+set late [expr {$delay(late) + [get_property $clk_pin arrival_max_$reference] - $edge_time}]
 set_clock_latency -source -early $early [get_clocks res_clk]
 set_clock_latency -source -late $late [get_clocks res_clk]
 

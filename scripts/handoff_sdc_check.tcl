@@ -3,6 +3,11 @@ set role [string toupper [lindex [split $corner _] 0]]
 foreach lib $::env(${role}_LIB_FILES) {
   read_liberty $lib
 }
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+  read_lef $lef
+}
 read_verilog $::env(HANDOFF_NETLIST)
 link_design ocala_fpr
 read_sdc $::env(HANDOFF_SDC)

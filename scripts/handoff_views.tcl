@@ -32,8 +32,24 @@ set fall [expr {$fall * 1e9}]
 set core_period [get_property [get_clocks clk_core] period]
 set half_cycles [expr {round($rise / ($core_period / 2.0))}]
 set reference [expr {$half_cycles % 2 ? "fall" : "rise"}]
-set early [expr {[get_property [get_ports res_clk] arrival_min_rise] - $rise}]
-set late [expr {[get_property [get_ports res_clk] arrival_max_rise] - $rise}]
+
+# The latency is taken with the board's driver on clk, whose slew sets the
+# clk pad's delay, most of all on a falling edge, and counts from the clk
+# pad's pin, after the driver, as the top's arrival at the clk pin does.
+set channel [open $::env(HANDOFF_DRIVER_SDC)]
+foreach line [split [read $channel] \n] {
+  if {[string match {set_driving_cell *} $line]} {
+    eval $line
+  }
+}
+close $channel
+lassign [[get_clocks clk_core] waveform] clk_rise clk_fall
+set edge_time [expr {($reference eq "fall" ? $clk_fall : $clk_rise) * 1e9}]
+set clk_pin [get_pins u_pad_clk/pad]
+set early [expr {[get_property [get_ports res_clk] arrival_min_rise] - $rise \
+  - ([get_property $clk_pin arrival_min_$reference] - $edge_time)}]
+set late [expr {[get_property [get_ports res_clk] arrival_max_rise] - $rise \
+  - ([get_property $clk_pin arrival_max_$reference] - $edge_time)}]
 set channel [open $lib_dir/ocala_fpr_${corner}_res_clk.sdc w]
 puts $channel "# res_clk of ocala_fpr at $corner into the board load, written by scripts/handoff_views.tcl"
 puts $channel "# The Liberty model has no arc into res_clk. The latencies count from the $reference edge"
