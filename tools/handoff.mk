@@ -38,6 +38,12 @@ handoff-run = HANDOFF_DB=$(abspath $(LAYOUT_DIR)/ocala_fpr.odb) HANDOFF_DIR=$(ab
   $(layout-run) NUM_CORES=$(HANDOFF_THREADS) LOG_DIR=$(HANDOFF_LOGS)
 handoff-spef = $(abspath $(SIGNOFF_RUN))/parasitics/$(1).spef
 handoff-check-run = $(handoff-run) LOG_DIR=$(abspath $(HANDOFF_CHECK_LOGS))
+# The read-back times with openroad, on sign-off's own database for the flat
+# reference. laypnr's timer gave 55 to 58 ps less reconvergence credit than
+# sign-off's on 1.1's paths captured on the falling edge of clk (run H2),
+# where openroad gave sign-off's figures.
+HANDOFF_TIMER ?= openroad
+handoff-timer-run = $(handoff-check-run) OPENROAD_EXE=$(shell command -v $(HANDOFF_TIMER))
 
 .PHONY: handoff handoff-release handoff-views handoff-reports handoff-check
 
@@ -45,20 +51,24 @@ handoff-check-run = $(handoff-run) LOG_DIR=$(abspath $(HANDOFF_CHECK_LOGS))
 HANDOFF_RELEASES = $(if $(filter command line,$(origin RELEASE)),$(RELEASE),1.0 1.1)
 
 handoff:
+	status=0; \
 	for release in $(HANDOFF_RELEASES); do \
-	  $(MAKE) --no-print-directory handoff-release RELEASE=$$release || exit 1; \
-	done
+	  $(MAKE) --no-print-directory handoff-release RELEASE=$$release || status=1; \
+	done; \
+	exit $$status
 
 # The steps run one after another, also under make -j, since the check
-# reads the views and the manifest lists everything.
+# reads the views and the manifest lists everything. A failed read-back
+# still leaves the reports and the manifest, and fails the target at the end.
 handoff-release:
 	@test -n "$(HANDOFF_RUN)" || { echo "give HANDOFF_RUN, the sign-off run of the layout"; exit 1; }
 	$(MAKE) --no-print-directory handoff-views
-	$(MAKE) --no-print-directory handoff-check
+	$(MAKE) --no-print-directory handoff-check; echo $$? > $(HANDOFF_WORK)/check.status
 	$(MAKE) --no-print-directory handoff-reports
 	python3 scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --run $(HANDOFF_RUN) \
 	  --signoff-run $(SIGNOFF_RUN) --out $(HANDOFF_DIR)/MANIFEST.rst
 	cat $(HANDOFF_DIR)/MANIFEST.rst
+	@test "$$(cat $(HANDOFF_WORK)/check.status)" = 0 || { echo "hand-off read-back failed: $(HANDOFF_CHECK_DIR)/readback.rst"; exit 1; }
 
 # views
 # The Liberty models come from a copy of the functional constraints without
@@ -74,6 +84,7 @@ handoff-views:
 	for corner in $(HANDOFF_CORNERS); do \
 	  cp $(call handoff-spef,$$corner) $(HANDOFF_DIR)/spef/ocala_fpr_$$corner.spef || exit 1; \
 	  HANDOFF_CORNER=$$corner HANDOFF_SDC=$(abspath $(HANDOFF_VIEW_SDC)) \
+	    HANDOFF_DRIVER_SDC=$(abspath $(SOURCE_DIR)/constraints/func.sdc) \
 	    HANDOFF_SPEF=$(call handoff-spef,$$corner) SIGNOFF_MODE=func $(handoff-run) \
 	    RUN_SCRIPT=$(abspath scripts/handoff_views.tcl) RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	done
@@ -109,7 +120,8 @@ handoff-check:
 	for corner in $(HANDOFF_CORNERS); do \
 	  HANDOFF_CORNER=$$corner HANDOFF_SDC=$(abspath $(SOURCE_DIR)/constraints/func.sdc) \
 	    HANDOFF_SPEF=$(call handoff-spef,$$corner) SIGNOFF_MODE=func \
-	    HANDOFF_OUT=$(abspath $(HANDOFF_CHECK_DIR))/flat_$$corner.tsv $(handoff-check-run) \
+	    HANDOFF_OUT=$(abspath $(HANDOFF_CHECK_DIR))/flat_$$corner.tsv $(handoff-timer-run) \
+	    HANDOFF_DB=$(abspath $(SIGNOFF_RUN))/layout/final.odb \
 	    RUN_SCRIPT=$(abspath scripts/handoff_flat.tcl) RUN_LOG_NAME_STEM=flat_$$corner || exit 1; \
 	  python3 scripts/handoff_wrapper_sdc.py $(SOURCE_DIR)/constraints/func.sdc \
 	    $(HANDOFF_CHECK_LIBS)/ocala_fpr_$${corner}_res_clk.sdc > $(HANDOFF_CHECK_DIR)/wrapper_$$corner.sdc || exit 1; \
@@ -124,7 +136,7 @@ handoff-check:
 	      HANDOFF_NETLIST=$(abspath $(HANDOFF_DIR))/verilog/ocala_fpr.v \
 	      HANDOFF_SDC=$(abspath $(HANDOFF_DIR))/sdc/ocala_fpr_$$mode.sdc \
 	      HANDOFF_SPEF=$(abspath $(HANDOFF_DIR))/spef/ocala_fpr_$$corner.spef \
-	      HANDOFF_OUT=$(abspath $(HANDOFF_CHECK_DIR))/sdc_$${mode}_$$corner.tsv $(handoff-check-run) \
+	      HANDOFF_OUT=$(abspath $(HANDOFF_CHECK_DIR))/sdc_$${mode}_$$corner.tsv $(handoff-timer-run) \
 	      RUN_SCRIPT=$(abspath scripts/handoff_sdc_check.tcl) RUN_LOG_NAME_STEM=sdc_check_$${mode}_$$corner || exit 1; \
 	  done; \
 	done
