@@ -108,3 +108,41 @@ missing seal ring would not have stopped the gds step. It now raises a
 
     ERROR: RuntimeError: no seal ring in empty.gds
     exit status 1
+
+Result port checks of release 1.1
+---------------------------------
+
+``make port-timing`` (scripts/port_timing.tcl) holds the result port to the
+targets of release 1.1. Run on release 1.0's layout F6 with W10's parasitics
+and 1.0's constraints, it failed at both corners, as 1.0's data changes
+within 0.22 ns of the ``res_clk`` edge::
+
+    PORT FAIL slow_1p08V_125C: hold slack -0.657 ns on res_d[13] under 0 at the -2.0 ns budget
+    PORT FAIL fast_1p32V_m40C: hold slack -1.776 ns on res_d[13] under 0 at the -2.0 ns budget
+
+It also failed on a missing SPEF, on a SPEF of another layout, on constraints
+that leave the port unconstrained, and on a ``res_clk`` with no traced
+latency. On E2 with the parasitics of X1 it passed at the slow, typical and
+fast corners.
+
+``make host-sim`` samples ``res_d`` and ``res_valid`` on ``res_clk`` at the
+pads of the routed netlist with SDF, and judges every transition against a
+7.5 ns setup and a 2.0 ns hold window. Run on F6 with W10's parasitics (and
+``+expect_id=0F02``), it failed at both corners while the testbench itself
+passed::
+
+    HOST violations: 0 setup, 53 hold
+    host-sim slow_1p08V_125C: FAIL
+    HOST worst margins: setup 8.125 ns, hold -1.517 ns
+    HOST violations: 0 setup, 1462 hold
+    host-sim fast_1p32V_m40C: FAIL
+
+On E2 with X1's parasitics it passed with no violation: the data moved 5.51 to
+6.28 ns after the edge at the slow corner and 4.45 to 5.01 ns at the fast one.
+The simulation writes its SDF without derates or clock uncertainty, so its
+margins are wider than the static ones.
+
+The 1.1 testbench, run on the 1.0 RTL, failed every one of its runs on the
+data's phase check (``result port changed ... 0.000 ns after the res_clk
+rising edge, expected 4.167``), and the ``host`` and ``spi,shot_count`` runs
+also on the ID.

@@ -291,3 +291,56 @@ The result port's flat slacks on F6, against which the models were held, are
 +0.224 ns at the fast corner. The abstract is 2,825 x 2,866 um. W9 made the
 same views on the same layout before its grid check was fixed, and its
 manifest names W9's FAIL verdict.
+
+Hand-off of release 1.1, H2
+---------------------------
+
+H2 is the read-back of the 1.1 views (``make handoff-views handoff-check
+RELEASE=1.1``) on the ECO layout E2 with the parasitics of the partial
+sign-off X1, made while the scripts were changed for ``res_clk`` on falling
+edges of ``clk``. It took four rounds.
+
+.. list-table:: Read-back rounds of H2
+   :header-rows: 1
+
+   * - round
+     - failing items
+     - cause
+     - fix
+   * - 1
+     - 13, among them the models' ``res_out`` setup 4.06 ns too high and
+       hold 4.04 ns too low at the slow corner
+     - the read-back added the arrival of the falling edge of ``clk`` at the
+       wrapper's pin, which holds the edge's own 4.167 ns, to a latency whose
+       waveform already starts at 12.5 ns
+     - the edge's time is taken off the arrival
+   * - 2
+     - the flat reference: worst setup 0.5717 against sign-off's 0.6269,
+       ``res_out`` setup 1.3422 against 1.4001 at the slow corner
+     - the layout tool's timer gives 55 to 58 ps less reconvergence credit
+       than sign-off's on the paths captured on a falling edge of ``clk``
+       (the reset recovery into the phase register and the result port);
+       openroad on sign-off's own database gives sign-off's figures
+     - the read-back times with openroad (tools/README.rst)
+   * - 3
+     - the models' ``res_out``: setup 0.08 to 0.20 ns high and hold 0.09 to
+       0.22 ns low against the flat figures without credit, 1.0's models
+       now off by as much
+     - the latency was first taken without the board's driver on ``clk``
+       and then with it but counted from the port, so the driver's delay
+       and the slew it gives the ``clk`` pad were missed or counted twice
+     - the latency is taken with the driver from the ``clk`` pad's pin
+   * - 4
+     - none in timing (``103 passed, 2 failed``)
+     - the two failures are the hashes of the DEF and GDS, which changed
+       after X1 had read them
+     - none needed; a whole sign-off reads the layout it hands off
+
+Release 1.0's views, made again with the changed scripts on F6 with W10's
+parasitics, read back ``105 passed, 0 failed``. The ``res_clk`` file of 1.1
+gives the clock's waveform and the edge of ``clk`` its latency counts from::
+
+   # reference edge: fall
+   create_clock -name res_clk -period 16.666000 -waveform {12.499500 20.832500} [get_ports res_clk]
+   set_multicycle_path -setup -start 2 -from [get_clocks clk_core] -to [get_clocks res_clk]
+   set_multicycle_path -hold -start 1 -from [get_clocks clk_core] -to [get_clocks res_clk]

@@ -141,6 +141,17 @@ is a figure that the run did not produce.
      - 0
      - 22,952
      - 632,736 (routed)
+   * - E2
+     - release 1.1 patch on F6, ECO stage of 9fe89db (X1)
+     - ECO routed, GDS with seal ring and fill
+     - +0.627 (every mode, extracted; the reset's recovery into the phase
+       register)
+     - 0
+     - +0.041 shift and capture (fast); +0.068 func (fast)
+     - 0
+     - 0 router violations; sign-off's DRC not run in X1
+     - 22,980
+     - 632,736 and 11 cells
 
 .. list-table:: Synthesis runs
    :header-rows: 1
@@ -175,6 +186,11 @@ is a figure that the run did not produce.
      - 16
      - 22,984
      - 6,252
+   * - S6
+     - 9fe89db, release 1.1 patch
+     - 16
+     - 23,012
+     - 6,253
 
 The ring entries live in the SRAMs, so the depth moves only the slot logic:
 12 saves 81 cells. RING_DEPTH stays at 16, the value nearest the planned
@@ -245,8 +261,12 @@ The ring entries live in the SRAMs, so the depth moves only the slot logic:
      - mutants
      - pass; 28 of 30 in the general draw, 20 of 20 in the control draw
 
-S4 and S5 count the synthesis script's cells; sign-off counts 22,857 and
-22,952 for the same netlists. The result FIFO's 16 entries make most of the difference to S2.
+The synthesis table gives the synthesis log's total, which counts every
+instance: standard cells, the 67 pads and the 12 SRAMs. Sign-off's
+``synth_cells`` leaves out the 20 supply pads and the SRAMs, so it is the
+standard cells plus the 47 signal pads, 22,905 + 47 = 22,952 for S5 (22,857
+for S4, 22,980 for S6). The README, the specification and the layout table
+use sign-off's count. The result FIFO's 16 entries make most of the difference to S2.
 
 Closure runs
 ------------
@@ -309,10 +329,32 @@ Closure runs
        then ``make handoff``
      - SIGNOFF PASS, 29 passed, record 21 of 21; own scripts pass; hand-off
        read-back 105 of 105, BIST pass at both corners
+   * - E1
+     - 9fe89db before the fix, on F6
+     - the 1.1 ECO stage
+     - stopped on its own check: the divider's scan successor hangs on a
+       clock buffer; the phase register goes ahead of the divider
+   * - E2, X1
+     - 9fe89db, F6
+     - the 1.1 ECO stage, then sign-off's checks of the ECO configuration in
+       parts with ``--only``
+     - frozen 5 of 5 (11 cells added, 0 removed, resized or moved, 35 nets
+       routed again); slack, equiv, rtl, lvs, crossings and the layout
+       checks pass; bench, coverage and mutants pass on the patched RTL
+   * - K1, K2
+     - 172ef39, F6
+     - the scan simulation with the unknown captures listed, and started
+       after a BIST run
+     - 640 unknown captures, all SRAM read data registers; none after BIST
+   * - H2
+     - 4d5b451, E2
+     - hand-off read-back of 1.1 in four rounds
+     - 103 of 105, the two hashes of a layout that changed after X1; 1.0
+       again 105 of 105
 
 Records of the runs that decided something: placement.rst (P1 to P6),
 route.rst (F1), signoff.rst (W1 to W10, the whole sign-off runs and the
 layouts F2 to F6), review.rst (R1, R2), shot_count.rst (R3), mutants.rst (M1
-to M4), drc_full.rst (D1, D2), hold.rst (T1, T2), handoff.rst (H1),
-bist_netlist.rst (G1, G2), ir.rst (I1) and checks.rst (the project's own
-checks seen to fail).
+to M4), drc_full.rst (D1, D2), hold.rst (T1, T2), handoff.rst (H1, H2),
+bist_netlist.rst (G1, G2), ir.rst (I1), eco.rst (E1, E2, X1), scan_capture.rst
+(K1, K2) and checks.rst (the project's own checks seen to fail).
