@@ -18,3 +18,22 @@ ocala_fpr,setup_slack_ns,0.953573
 ocala_fpr,synth_cells,22952
 ocala_fpr,timed_endpoints,58240
 ocala_fpr,wire_length_um,2.90666e+06
+ocala_fpr-v1_1,bench_cycles,42049
+ocala_fpr-v1_1,bench_latency_cycles,22
+ocala_fpr-v1_1,bench_power_from_ns,10675
+ocala_fpr-v1_1,bench_power_to_ns,348703
+ocala_fpr-v1_1,bench_shot_cycles,1024
+ocala_fpr-v1_1,bench_stress_shot_cycles,1024
+ocala_fpr-v1_1,cell_area_um2,632932
+ocala_fpr-v1_1,core_area_um2,4.51909e+06
+ocala_fpr-v1_1,die_area_um2,8.09645e+06
+ocala_fpr-v1_1,excepted_endpoints,4864
+ocala_fpr-v1_1,exceptions,18
+ocala_fpr-v1_1,hold_slack_ns,0.040762
+ocala_fpr-v1_1,max_delays_ns,28.333
+ocala_fpr-v1_1,period_ns,8.333
+ocala_fpr-v1_1,power_mw,102.508
+ocala_fpr-v1_1,setup_slack_ns,0.626853
+ocala_fpr-v1_1,synth_cells,22980
+ocala_fpr-v1_1,timed_endpoints,58252
+ocala_fpr-v1_1,wire_length_um,2.91051e+06
