@@ -145,7 +145,9 @@ def main():
     # the layout that sign-off passed
     for name, path in (("ocala_fpr.def", args.layout_dir / "ocala_fpr.def"),
                        ("ocala_fpr.gds", args.handoff_dir / "gds" / "ocala_fpr.gds")):
-        keys = [key for key in report["inputs"] if re.fullmatch(rf"build/[^/]+/{re.escape(name)}", key)]
+        # the layout under test by its own path, since an ECO's report also
+        # lists the start layout of its frozen check
+        keys = [key for key in report["inputs"] if key == (args.layout_dir / name).as_posix()]
         ok = len(keys) == 1 and path.is_file() and sha256(path) == report["inputs"][keys[0]]
         checks.add("layout", f"{path} is sign-off's {name}", "sha256", "sha256", "", ok)
     for corner in args.corners:
