@@ -59,13 +59,20 @@ Clocks
      - asynchronous; runs only inside a frame
    * - ``res_clk`` (output)
      - 60 MHz, ``clk`` divided by 2
-     - forwarded result clock
+     - forwarded result clock; in release 1.1 it rises on a falling edge of
+       ``clk``, a quarter of its period ahead of the data
    * - ``scan_clk0`` to ``scan_clk3``
      - 25 MHz, rising 10 ns apart
      - test mode only
 
-``res_d`` and ``res_valid`` are launched on the rising edge of ``res_clk``, and
-the host captures them on the next rising edge of ``res_clk``, 16.667 ns later.
+The host captures ``res_d`` and ``res_valid`` on the rising edge of
+``res_clk``. The two releases differ in where the data changes within the
+``res_clk`` period, and the ``ID`` register tells them apart (0x0F02 in
+release 1.0, 0x0F03 in release 1.1).
+
+Release 1.0 launches ``res_d`` and ``res_valid`` on the rising edge of
+``res_clk``, and the host captures them on the next rising edge, 16.667 ns
+later.
 The chip's output delay budget is 7.5 ns into 8 pF. At the pads,
 with 8 pF on ``res_clk`` and on the data, ``res_d`` and ``res_valid`` change
 between 0.22 ns (fast corner) and 4.0 ns (slow corner) after the rising edge
@@ -74,6 +81,46 @@ W10). The host therefore has at least 12.6 ns of setup before its capturing
 edge, and its hold time plus the board's skew from ``res_clk`` to the data
 must stay under 0.22 ns. Both outputs are driven from the same clock tree and
 the same pad type, so the board should route them with matched lengths.
+
+Release 1.1 launches the data half a core cycle (4.167 ns) after the rising
+edge of ``res_clk``, so the host's capturing edge falls near the middle of
+each beat. With 8 pF on every output, the data changes at the pads within
+these windows after the ``res_clk`` rising edge that captures the previous
+beat (``make port-timing`` with sign-off's parasitics, run X1, in the layout
+tool's timer, which reads these paths up to 63 ps more pessimistic than
+sign-off):
+
+.. list-table:: Result port of release 1.1 at the pads
+   :header-rows: 1
+
+   * - corner
+     - earliest change (ns)
+     - latest change (ns)
+     - setup slack over 7.5 ns (ns)
+     - hold slack over 2.0 ns (ns)
+   * - slow (1.08 V, 125 C)
+     - 4.73
+     - 7.82
+     - +1.34
+     - +2.73
+   * - typical (1.2 V, 25 C)
+     - 4.32
+     - 6.25
+     - +2.66
+     - +2.27
+   * - fast (1.32 V, -40 C)
+     - 4.08
+     - 5.82
+     - +3.34
+     - +2.08
+
+The host therefore has at least 8.8 ns of setup before its capturing edge,
+and 4.0 ns for its hold time plus the board's skew from ``res_clk`` to the
+data. ``res_clk`` rises on a falling edge of ``clk``, so the duty cycle of
+``clk`` enters these figures: it must lie between 45% and 55%, and at either
+end the slow corner's setup slack is +0.93 ns and the fast corner's hold
+slack +1.66 ns. A ``res_clk`` period in which ``rst_n`` falls can be cut
+short, and the beat taken on it must be discarded.
 
 Sensor words are sampled on both edges of ``sen_clk`` with an input delay of
 0.8 ns to 4.0 ns after each edge at the pad. On the 40 ns ``spi_sclk`` period the SPI
@@ -175,6 +222,47 @@ so one shift cycle moves every chain by exactly one register. Shift through all
 eight chains and capture are simulated on the routed netlist (own scan shift
 simulation, W10).
 
+The read data capture registers of the twelve SRAM wrappers take the
+memories' outputs directly. In test mode every memory enable is held low, so
+no read refreshes those outputs, and these 640 registers capture the data of
+the last read before test mode, or an undefined value after power-up. The
+tester must mask them on the unload that follows every capture (runs K1 and
+K2). No other captured bit is undefined.
+
+.. list-table:: Captured bits to mask
+   :header-rows: 1
+
+   * - registers
+     - scan group
+     - bits
+     - chains
+   * - ``u_core.ring_a0`` to ``ring_a3``, ``rdata[63:0]``
+     - 1
+     - 256
+     - 4, 5, 7
+   * - ``u_core.ring_b0`` to ``ring_b3``, ``rdata[63:0]``
+     - 1
+     - 256
+     - 0, 2, 3
+   * - ``u_core.state_a_lo`` and ``state_a_hi``, ``rdata[31:0]``
+     - 0
+     - 64
+     - 6, 7
+   * - ``u_core.state_b_lo`` and ``state_b_hi``, ``rdata[31:0]``
+     - 0
+     - 64
+     - 0
+
+``make scan-chains`` writes the position of every register in its chain from
+the layout, which the tester's mask is made from. In release 1.1 the
+``res_clk`` phase register is position 87 of chain 5, ahead of the divider,
+so every later position of chain 5 is one higher than in release 1.0. The
+masked bits can instead be held at 0 without a change to the design: a BIST
+run in functional mode ends by reading 0 from every address, and with ``clk``
+then stopped and ``test_mode`` raised and held, the outputs keep 0 (run K2,
+which relies on the kit's SRAM model holding its output while the memory is
+disabled).
+
 Memory BIST
 -----------
 
@@ -227,8 +315,10 @@ wires' drops add to them.
 Hand-off views
 --------------
 
-``make handoff`` builds the views into build/handoff from the layout that
-sign-off passed, with a manifest that names the commit and run of each file.
+``make handoff`` builds the views of both releases from the layouts that
+sign-off passed, release 1.0's into build/handoff and release 1.1's into
+build/handoff_v1_1, each with a manifest that names the commit and run of
+each file.
 
 .. list-table::
    :header-rows: 1
@@ -242,8 +332,11 @@ sign-off passed, with a manifest that names the commit and run of each file.
        every layer blocked over the die
    * - lib/ocala_fpr_CORNER.lib and lib/ocala_fpr_CORNER_res_clk.sdc
      - board and module timing in functional mode at the slow, typical and
-       fast corners; the SDC file gives ``res_clk``'s latency from ``clk``,
-       which the model does not carry
+       fast corners; the SDC file gives ``res_clk``'s waveform and its
+       latency from the edge of ``clk`` that starts its high time (rising in
+       release 1.0, falling in release 1.1), which the model does not carry,
+       and the two-cycle path from ``clk`` that says the data leaves on every
+       second rising edge
    * - verilog/ocala_fpr_lvs.v
      - LVS and physical checks: every cell with its supply pins
    * - verilog/ocala_fpr.v
@@ -265,7 +358,7 @@ sign-off passed, with a manifest that names the commit and run of each file.
 
 The timing models read the result port 0.15 to 0.40 ns worse than flat
 timing, because they cannot keep the clock tree that the result registers
-share with the ``res_clk`` pad (run H1). The eight paths from ``sen_d0[k]``
+share with the ``res_clk`` pad (runs H1 and H2). The eight paths from ``sen_d0[k]``
 to the first register of each scan chain read optimistic in the models. They
 carry nothing while ``scan_en`` is low.
 
@@ -283,3 +376,6 @@ Known limits
 - Two mutants survive, both acting only in test mode (runs/mutants.rst).
 - Sign-off's rtl check proves all but the censor's window width, which it
   checks on random cycles.
+- In release 1.1 the duty cycle of ``clk`` moves ``res_clk`` against the
+  data by 0.083 ns for each 1% away from 50%, so the limits of 45% to 55%
+  belong to the port's timing.

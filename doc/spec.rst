@@ -566,7 +566,8 @@ Floorplan
 
 The core is sized from the built design, not from the plan's estimate. With
 RING_DEPTH at 16, the top of its accepted range of 12 to 16, synthesis gives
-22,952 cells. The planning figure of about 31,000 cells was an estimate, and
+22,952 cells, counted as sign-off counts them (22,905 standard cells and the 47
+signal pads, without the supply pads and SRAMs). The planning figure of about 31,000 cells was an estimate, and
 nothing is added to reach it.
 
 .. list-table::

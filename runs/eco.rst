@@ -33,6 +33,14 @@ report, GDS, seal ring and fill in about eight more::
    eco: divider's scan input u_core.u_gaphist.g_bin\[1\].count_q\[10\]
    eco: 11 cells added
    eco: 29 nets routed again
+   eco: worst setup slack -0.287 ns, worst hold slack 0.092 ns
+
+The stage's own slack reads the flow's constraints, in which ``scan_en`` is
+free with a 2 ns input delay so that the flow repairs the shift paths, with
+both corners in one session. Its worst path is ``scan_en`` into the phase
+register's scan enable, which is captured on the falling edge of ``clk`` in
+functional mode. Every sign-off mode holds ``scan_en`` at a constant, so the
+path exists in none of them, and the stage repairs nothing on it.
 
 The legaliser placed the phase register's five cells within 12 um of the
 divider, the pad's multiplexer next to the old ``res_clk`` leaf buffer, and

@@ -341,6 +341,12 @@ Closure runs
      - frozen 5 of 5 (11 cells added, 0 removed, resized or moved, 35 nets
        routed again); slack, equiv, rtl, lvs, crossings and the layout
        checks pass; bench, coverage and mutants pass on the patched RTL
+   * - X2
+     - dfc1a40, E2
+     - sign-off's checks that give the main figures, with ``--record``, for
+       1.1's first rows in runs/signoff.csv
+     - 19 figures written; setup +0.627 ns, hold +0.041 ns, 22,980 cells,
+       102.5 mW
    * - K1, K2
      - 172ef39, F6
      - the scan simulation with the unknown captures listed, and started
@@ -352,8 +358,26 @@ Closure runs
      - 103 of 105, the two hashes of a layout that changed after X1; 1.0
        again 105 of 105
 
+The release run of 1.1 follows.
+
+.. list-table:: Release 1.1
+   :header-rows: 1
+
+   * - run
+     - commit, layout
+     - what
+     - result
+   * - W11
+     - 4d5b451 (record rows of 703c54a), F6 and E2
+     - release: ``make signoff`` under the release bars for 1.0 and 1.1,
+       from a fresh copy, then ``make handoff``, whose 1.1 part was run again
+       after the read-back's fix (aae0a3d)
+     - SIGNOFF PASS for both (29 and 30 passed, record 21 of 21 each); own
+       scripts pass, the port and host checks of 1.1 too; hand-off read-back
+       105 of 105 for each; BIST pass at both corners for each
+
 Records of the runs that decided something: placement.rst (P1 to P6),
-route.rst (F1), signoff.rst (W1 to W10, the whole sign-off runs and the
+route.rst (F1), signoff.rst (W1 to W11, the whole sign-off runs and the
 layouts F2 to F6), review.rst (R1, R2), shot_count.rst (R3), mutants.rst (M1
 to M4), drc_full.rst (D1, D2), hold.rst (T1, T2), handoff.rst (H1, H2),
 bist_netlist.rst (G1, G2), ir.rst (I1), eco.rst (E1, E2, X1), scan_capture.rst

@@ -341,3 +341,49 @@ to the locked ones. Not checked by this run: the kit's extra DRC rules (run D2
 instead) and the inside of the kit's SRAM and pad cells, which DRC and LVS
 take as black boxes. The rtl check rests 14 of 22,295 compare points (the
 censor's window width) on 20,000 random cycles rather than a proof.
+
+Release run W11, releases 1.0 and 1.1
+=====================================
+
+W11 is ``make signoff SIGNOFF_FLAGS=--release`` from a fresh copy of 4d5b451,
+on 8 threads, which signs off both releases in turn, then ``make handoff
+HANDOFF_RUN=W11`` on 4 threads. The sign-off record of 1.1 (703c54a, run X2)
+was pulled into the copy while 1.0 was being signed off, before 1.1's run
+read it; it changes no input of either build. 1.0 was built from the sources
+to the GDS, layout F6 again, and 1.1's ECO then ran on it, as E2 had.
+
+.. code-block:: text
+
+   SIGNOFF PASS ocala_fpr: 29 passed; not applicable: lock, frozen, rebuilt,
+         levels, faults
+   SIGNOFF PASS ocala_fpr-v1_1: 30 passed; not applicable: lock, rebuilt,
+         levels, faults
+   PASS  frozen       5 of 5 items passed
+   PASS  record       21 of 21 items passed
+   PASS  drc          3 of 3 items passed, 2776 s
+   figures: cells_added=11 cells_removed=0 cells_resized=0 cells_moved=0
+         nets_rerouted=35 synth_cells=22980 setup_slack_ns=0.62685
+         hold_slack_ns=0.040762 power_mw=102.51
+
+The own scripts passed for both releases, 1.1's with the result port checks
+that run after sign-off::
+
+   port-timing: pass
+     worst           1.342    2.732     4.732     7.824
+     duty 45/55      0.926    2.315     4.315     8.240
+     PORT PASS slow_1p08V_125C
+     worst           3.342    2.078     4.078     5.824
+     duty 45/55      2.925    1.662     3.662     6.241
+     PORT PASS fast_1p32V_m40C
+   host-sim: pass
+     HOST violations: 0 setup, 0 hold  (slow and fast)
+
+The two sign-offs with their builds took 1 hour 54 minutes. The hand-off
+of 1.0 read back 105 of 105 and its BIST passed at both corners and flagged
+the planted fault alone. The hand-off of 1.1 failed its read-back on the two
+layout hashes alone (103 of 105): the check took 1.0's DEF, which 1.1's
+report lists as the frozen start, for the layout under test. The check now
+matches the layout by its own path (aae0a3d), and ``make handoff RELEASE=1.1
+HANDOFF_RUN=W11`` was run again in the same copy, on the same layout. It read back 105 of 105,
+and 1.1's BIST passed at the slow and fast corners with SDF and flagged the
+planted fault in state_b_lo alone. That hand-off took 13 minutes.
