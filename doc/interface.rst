@@ -202,8 +202,9 @@ an address that is not listed returns 0; a write to it is ignored.
    * - 0x00
      - ID
      - R
-     - 0x0F02, 0x0F03
-     - design identifier: 0x0F02 in release 1.0, 0x0F03 in release 1.1
+     - 0x0F20
+     - design identifier: bits 15 to 4 the base identifier, bits 3 to 0 the
+       metal revision (see below)
    * - 0x01
      - CONTROL
      - RW
@@ -261,6 +262,37 @@ an address that is not listed returns 0; a write to it is ignored.
      - R
      - 0x0000
      - gap histogram snapshot, bin 0 to 15
+
+``ID`` tells the releases apart. Releases 1.0 and 1.1 have no revision field,
+and their whole value is set by logic. From release 2.0 the base identifier
+(bits 15 to 4) changes with a new base layer set and the metal revision (bits
+3 to 0) with each metal-only fix on that base. A metal revision moves each
+changed bit from one tie cell of its pair to the other, so the revision
+counts up from 0 without a change to the base layers.
+
+.. list-table:: ID values
+   :header-rows: 1
+
+   * - release
+     - ID
+     - base identifier
+     - metal revision
+   * - 1.0
+     - 0x0F02
+     - no field
+     - no field
+   * - 1.1
+     - 0x0F03
+     - no field
+     - no field
+   * - 2.0
+     - 0x0F20
+     - 0x0F2
+     - 0
+   * - 2.0, first metal revision
+     - 0x0F21
+     - 0x0F2
+     - 1
 
 Requests that meet
 ------------------

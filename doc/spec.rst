@@ -525,6 +525,140 @@ result clock multiplexer, as in release 1.0.
 
 Release 1.1 is built as an ECO on the routed database of release 1.0. The
 ``ID`` register reads 0x0F02 in release 1.0 and 0x0F03 in release 1.1.
+Release 2.0 keeps this result port clocking in its RTL and is laid out from
+synthesis.
+
+Spare cells and metal revisions
+-------------------------------
+
+Release 2.0 is a new base layer set built from the RTL of release 1.1. It
+carries spare-cell islands and a revision field that the metal layers set, so
+that a small logic fix after tape-out needs new metal and via masks only. The
+die, core, pads and pin order are those of release 1.0.
+
+Islands
+~~~~~~~
+
+Every island holds the same cells, chosen from the kinds of fix that this
+design is expected to need: a changed decode or enable in the register file or
+the issue logic (NAND2, NOR2, AND-OR-invert), an inverted or swapped select
+(inverters, MUX2), a parity or compare term (XOR2), a long net that needs a
+strong driver (buffer), and a missing pipeline or flag register (scan flops
+with reset, the design's own register cell).
+
+.. list-table:: Island contents
+   :header-rows: 1
+
+   * - role
+     - cell
+     - inputs tied by
+   * - ``flop_a``, ``flop_b``
+     - sg13g2_sdfrbpq_1
+     - ``tie_a`` and ``tie_b``
+   * - ``buf8``
+     - sg13g2_buf_8
+     - ``tie_a``
+   * - ``mux2``
+     - sg13g2_mux2_1
+     - ``tie_b``
+   * - ``xor2``
+     - sg13g2_xor2_1
+     - ``tie_d``
+   * - ``a22oi``
+     - sg13g2_a22oi_1
+     - ``tie_c``
+   * - ``nand2``, ``nor2``
+     - sg13g2_nand2_1, sg13g2_nor2_1
+     - ``tie_c``
+   * - ``inv_a``, ``inv_b``
+     - sg13g2_inv_1, sg13g2_inv_2
+     - ``tie_a``
+   * - ``tie_a`` to ``tie_d``
+     - sg13g2_tielo
+     -
+
+An island is ten spare cells and four tie cells, about 250 um2 in two rows.
+Its cells are named ``spare_NN_role``, with ``NN`` the island's number. Every
+input of a spare cell is tied low through one of the island's own tie cells,
+each of which drives at most eight inputs (the kit's fanout limit). Outputs are
+left open. A spare flop has its data, scan data, scan enable, reset and clock
+inputs tied low, so it is held in reset, has no clock and is on no clock tree.
+The spare gates and the tie cells are marked dont_touch, so that no repair step
+resizes or removes them. The flops are not, because the tree builder stops on
+a dont_touch register, and no step removes a register.
+
+Placement rule
+~~~~~~~~~~~~~~
+
+The islands are placed by a scripted stage after global placement and before
+legalization. It covers the placed logic cells greedily from candidate sites
+on a 20 um grid that keep 25 um clear of every SRAM. A site serves a cell if
+the cell lies within 165 um (Manhattan) of it and the rectangle between them
+does not overlap an SRAM, so a fix never has to cross an SRAM strip, where
+Metal1 to Metal4 are blocked. The other 35 um of the 200 um rule are kept for
+the island's own extent and for legalization. An island that falls in a slice
+channel joins that channel's fence, as any cell added there does. The same
+rule holds in the slice channels, the spine, the corridor and the side
+margins, so the count follows from the placement (about 60 islands, 2.5% of
+the logic cells) and is not chosen.
+
+The spare distance check reads the final DEF and measures, for every logic
+cell of the core, the Manhattan distance to the farthest cell of the nearest
+complete island whose rectangle to the cell overlaps no SRAM. Every logic cell
+must have one within 200 um. Fill, antenna, pad and SRAM cells are not logic
+cells.
+
+Revision field
+~~~~~~~~~~~~~~
+
+The low four bits of ``ID`` are the metal revision. Each bit is a pair of
+tie cells (sg13g2_tiehi and sg13g2_tielo) placed side by side in the register
+file, and the bit's net is joined to one of them. The other cell of the pair
+has its output open. Tie repair, which gives every load its own tie cell,
+leaves both cells of each pair in place. The upper twelve bits are the base
+identifier 0x0F2, set by the RTL, so release 2.0 reads 0x0F20. A metal
+revision moves the net of each changed bit from one cell of its pair to the
+other, which changes Metal1 to Metal3 and their vias within a few micrometres.
+
+Hold in test mode
+~~~~~~~~~~~~~~~~~
+
+In releases 1.0 and 1.1 the fast-corner hold margin in shift and capture was
++0.041 to +0.043 ns. Its cause is skew inside scan group 2. In test mode
+``scan_clk2`` drives both core root 2 and the result clock tree, which share
+only the pad, and sign-off derates the two trees apart by about 0.1 ns. The
+flow's hold repair timed the functional constraints only, where the two trees
+are clocked from one source and never see this skew. Release 2.0 repairs hold
+a second time after the clock tree, with the four scan clocks and
+``scan_en`` high, to a margin of 0.2 ns. In that view only the scan data
+inputs are timed for hold, so the buffers stay off functional paths. The
+target is +0.10 ns in every mode at both corners.
+
+Metal-only fix
+~~~~~~~~~~~~~~
+
+A fix after tape-out follows these steps, which the trial fix of release 2.0
+runs as a scripted stage on its routed database.
+
+1. The RTL change is written as a patch and applied to a copy, and the copy is
+   synthesized, so that equivalence has a netlist to compare with.
+2. The changed logic is mapped by hand onto spare cells of the nearest island.
+   Each input of a used spare cell is taken off its tie net and joined to the
+   logic net, and its output replaces the old driver on the loads that the fix
+   changes. No cell is added, moved, resized or removed, and fill cells stay.
+3. A spare flop that the fix uses gets its clock from a leaf net of its
+   group's tree, its reset from the reset net of its domain, and its scan
+   enable from the scan enable net. It joins the chain of a register of the
+   same group nearby: its scan input is taken from that register's output and
+   it drives the scan input of the next register in the chain. The chain
+   grows by one register and the eight chains stay within 10 of each other.
+4. The wires of every net whose pins changed are removed, and global and
+   detailed routing run incrementally. The router may move neighbouring wires
+   on Metal1 to Metal5, which is a metal change as well.
+5. Fill, seal ring and GDS are made again, the base layers (every cell and its
+   place, fill cells too) are compared with the base database, and sign-off's
+   frozen, equivalence, RTL, LVS, DRC, routing, antenna and timing checks run
+   on the result, with the bench on the patched sources.
 
 Memory BIST
 -----------
