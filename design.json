@@ -19,6 +19,7 @@
     "rtl/tx.sv",
     "rtl/gaphist.sv",
     "rtl/spi_slave.sv",
+    "rtl/metal_rev.sv",
     "rtl/regs.sv",
     "rtl/mbist.sv",
     "rtl/ocala_core.sv",
@@ -83,7 +84,7 @@
       "+test=bist",
       "+test=reset_rst",
       "+test=reset_rx",
-      "+test=reset_spi",
+      "+test=reset_spi,host",
       "+test=reset_all",
       "+test=stress",
       "+test=memstart",

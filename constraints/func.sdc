@@ -5,7 +5,9 @@ create_clock -name clk_core -period 8.333 [get_ports clk]
 # clk_res is created on the buffer behind the divider register, not on the register itself,
 # because the tree builder fails on a generated clock at a register output.
 create_generated_clock -name clk_res -source [get_ports clk] -divide_by 2 [get_pins u_core.u_clk_rst.u_res_buf/X]
-create_generated_clock -name res_clk -source [get_pins u_core.u_clk_rst.u_res_buf/X] -master_clock clk_res -divide_by 1 [get_ports res_clk]
+# res_clk leaves the phase register, which takes the divider on the falling edge of clk_core,
+# so it rises on the falling edge half a core cycle before each rising edge of clk_res.
+create_generated_clock -name res_clk -source [get_ports clk] -master_clock clk_core -edges {4 6 8} [get_ports res_clk]
 
 # sensor clock
 create_clock -name sen_clk -period 20.0 [get_ports sen_clk]
@@ -59,7 +61,8 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks sen_clk]
 # result port
 set result_port [get_ports {res_d[*] res_valid}]
 set_output_delay -clock res_clk -max 7.5 $result_port
-set_output_delay -clock res_clk -min 0.0 $result_port
+# the host needs 2.0 ns of hold after the res_clk edge that takes the previous beat
+set_output_delay -clock res_clk -min -2.0 $result_port
 
 # spi
 set spi_inputs [get_ports {spi_mosi spi_cs_n}]

@@ -25,7 +25,7 @@ package ocala_model_pkg;
   localparam logic [6:0] ADDR_REJECT_LIMIT = 7'h09;
   localparam logic [6:0] ADDR_HIST = 7'h10;
 
-  localparam logic [15:0] ID_VALUE = 16'h0F02;
+  localparam logic [15:0] ID_VALUE = 16'h0F20;
   localparam int WINDOW_MIN_RESET = 'h0020;
   localparam int WINDOW_MAX_RESET = 'h0400;
   localparam int WINDOW_STEP_RESET = 'h0008;
@@ -95,6 +95,7 @@ package ocala_model_pkg;
     int ring_depth;
 
     // register file
+    logic [15:0] design_id;
     int window_min;
     int window_max;
     int window_step;
@@ -145,6 +146,7 @@ package ocala_model_pkg;
 
     function new(int depth = RING_SLOTS);
       ring_depth = depth;
+      design_id = ID_VALUE;
       hits = 0;
       misses = 0;
       kept = 0;
@@ -255,7 +257,7 @@ package ocala_model_pkg;
       value = '0;
       case (addr)
         ADDR_ID:
-          value = ID_VALUE;
+          value = design_id;
         ADDR_CONTROL:
           value = {13'd0, hist_hold, bist_running, rx_reset_held};
         ADDR_STATUS:

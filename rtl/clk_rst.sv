@@ -12,6 +12,7 @@ module clk_rst (
   output logic       sen_rise_clk,
   output logic       sen_fall_clk,
   output logic       res_clk_g,
+  output logic       res_fwd_clk,
   output logic       spi_clk,
 
   output logic       core_rst_n,
@@ -24,6 +25,9 @@ module clk_rst (
   logic sen_clk_n;
   logic res_div_q;
   logic res_div_clk;
+  logic core_clk2_n;
+  logic res_phase_clk;
+  logic res_phase_q;
   logic core_rst_sync_n;
   logic sen_hold_rst_n;
   logic sen_rst_sync_n;
@@ -57,6 +61,25 @@ module clk_rst (
 
   // the test mux sits after the divider so that the result registers see every scan pulse
   clock_mux u_res_mux (.clk_func(res_div_clk), .clk_test(scan_clk[2]), .test_mode(test_mode), .clk_out(res_clk_g));
+
+  // forwarded result clock, a quarter period of clk_res ahead of the result data
+  // The phase register takes the divider on the falling edge of the core clock, so res_clk
+  // rises half a core cycle before clk_res and the host's capture edge falls in the middle of
+  // each beat. In test mode the register shifts on the rising edge like the rest of group 2.
+  sg13g2_inv_1 u_res_phase_inv (.A(clk_g[2]), .Y(core_clk2_n));
+
+  clock_mux u_res_phase_mux (.clk_func(core_clk2_n), .clk_test(clk_g[2]), .test_mode(test_mode), .clk_out(res_phase_clk));
+
+  always_ff @(posedge res_phase_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      res_phase_q <= 1'b0;
+    end else begin
+      res_phase_q <= ~res_div_q;
+    end
+  end
+
+  // the res_clk pad carries scan_clk2 in test mode, as the result registers see it
+  clock_mux u_res_fwd_mux (.clk_func(res_phase_q), .clk_test(res_clk_g), .test_mode(test_mode), .clk_out(res_fwd_clk));
 
   // spi clock
   clock_mux u_spi_mux (.clk_func(spi_sclk), .clk_test(scan_clk[3]), .test_mode(test_mode), .clk_out(spi_clk));

@@ -23,6 +23,7 @@ module ocala_core #(
   logic        sen_rise_clk;
   logic        sen_fall_clk;
   logic        res_clk_g;
+  logic        res_fwd_clk;
   logic        spi_clk;
   logic        core_rst_n;
   logic        sen_rst_n;
@@ -45,6 +46,7 @@ module ocala_core #(
     .sen_rise_clk (sen_rise_clk),
     .sen_fall_clk (sen_fall_clk),
     .res_clk_g    (res_clk_g),
+    .res_fwd_clk  (res_fwd_clk),
     .spi_clk      (spi_clk),
     .core_rst_n   (core_rst_n),
     .sen_rst_n    (sen_rst_n),
@@ -53,7 +55,7 @@ module ocala_core #(
     .rx_clear     (rx_clear)
   );
 
-  assign res_clk = res_clk_g;
+  assign res_clk = res_fwd_clk;
   assign gate_test = scan_en | test_mode;
 
   // receiver

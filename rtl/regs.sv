@@ -44,7 +44,8 @@ module regs (
   localparam logic [6:0] ADDR_SHOT_COUNT   = 7'h07;
   localparam logic [6:0] ADDR_BIST_FAIL    = 7'h08;
   localparam logic [6:0] ADDR_REJECT_LIMIT = 7'h09;
-  localparam logic [15:0] DESIGN_ID        = 16'h0F02;
+  // base identifier, set by the base layers
+  localparam logic [11:0] BASE_ID          = 12'h0F2;
 
   logic        req_sync;
   logic        req_seen_q;
@@ -56,6 +57,10 @@ module regs (
   logic [5:0]  status_set;
   logic [5:0]  status_clear;
   logic [15:0] read_value;
+  logic [3:0]  metal_revision;
+
+  // metal revision field
+  metal_rev #(.VALUE(4'h0)) u_metal_rev (.rev(metal_revision));
 
   // spi request
   sync_cell u_req_sync (.clk(clk), .rst_n(rst_n), .d(req_toggle), .q(req_sync));
@@ -158,7 +163,7 @@ module regs (
       read_value = hist_count;
     end else begin
       case (req_addr)
-        ADDR_ID:           read_value = DESIGN_ID;
+        ADDR_ID:           read_value = {BASE_ID, metal_revision};
         ADDR_CONTROL:      read_value = {13'd0, hist_hold, bist_busy, rx_reset_q};
         ADDR_STATUS:       read_value = {10'd0, status_q};
         ADDR_WINDOW_MIN:   read_value = {2'd0, window_min};
