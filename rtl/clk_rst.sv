@@ -28,6 +28,7 @@ module clk_rst (
   logic core_clk2_n;
   logic res_phase_clk;
   logic res_phase_q;
+  logic res_phase_rst_n;
   logic core_rst_sync_n;
   logic sen_hold_rst_n;
   logic sen_rst_sync_n;
@@ -70,8 +71,12 @@ module clk_rst (
 
   clock_mux u_res_phase_mux (.clk_func(core_clk2_n), .clk_test(clk_g[2]), .test_mode(test_mode), .clk_out(res_phase_clk));
 
-  always_ff @(posedge res_phase_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  // The phase register's reset recovery has half a core cycle, so its reset comes from a
+  // multiplexer of its own beside the synchroniser rather than from the core reset tree.
+  sg13g2_mux2_1 u_res_phase_rst_mux (.A0(core_rst_sync_n), .A1(rst_n), .S(test_mode), .X(res_phase_rst_n));
+
+  always_ff @(posedge res_phase_clk or negedge res_phase_rst_n) begin
+    if (!res_phase_rst_n) begin
       res_phase_q <= 1'b0;
     end else begin
       res_phase_q <= ~res_div_q;
