@@ -294,3 +294,135 @@ hold at the fast corner (+2.4 ns against the -2.0 ns budget, by hand), scan
 shift through the phase register (same group, no new crossing), and the
 latency (22.7 cycles to the launch edge). The reset release into the phase
 register has half a core cycle and is timed by sign-off's recovery check.
+
+Release 2.0 spare cells and metal revisions
+-------------------------------------------
+
+The plan of release 2.0 (the specification, Spare cells and metal revisions)
+was reviewed against the requirements and the changed plan alone, before the
+layout scripts were run. The review saw only the plan, so findings Q1 and Q3
+name hazards that the scripts handle as described in the fix column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - Q1
+     - The scan flop's D pin has hold and setup checks with no ``when``
+       condition, so a hold repair with ``scan_en`` high still pads D paths.
+       It sees only the 40 ns scan period and could put a buffer on the
+       window loop.
+     - serious
+     - In the shift view every scan flop's D pin is a hold false path, so
+       only scan data inputs are repaired. The view's clocks are exclusive of
+       the functional clocks, and both exceptions are removed again before the
+       flow writes its constraints.
+     - the clock-tree stage's log (93 buffers on scan data inputs); sign-off's
+       setup slack in func and bist
+   * - Q2
+     - A 0.2 ns margin would pad most of the 6,300 scan links, up to
+       45,700 um2 of buffers.
+     - moderate
+     - The margin is 0.12 ns, the 0.10 ns target with 20 ps for extraction.
+     - the hold buffer check
+   * - Q3
+     - Tie repair gives every load a tie cell of its own and deletes the old
+       one, so the revision pairs would not survive, and the open cell of a
+       pair has no reason to stay beside its partner.
+     - serious
+     - Synthesis keeps instantiated kit cells. The floorplan script marks both
+       cells of each pair dont_touch before tie repair, and the island stage
+       places the open cell beside the used one.
+     - the floorplan check of the revision pairs; the trial metal fix
+   * - Q4
+     - Islands chosen from the cells at global placement miss the clock,
+       repair and hold buffers that come later. A buffer in the middle of the
+       411 um corridor through a strip pair is over 200 um from any island
+       outside it.
+     - moderate
+     - The cover serves every free 10 um bin of the rows as well as the placed
+       cells, so later buffers anywhere are covered.
+     - the spare distance check on the final layout
+   * - Q5
+     - New cells join no fence, so a channel island could be legalized out of
+       its slice channel.
+     - moderate
+     - The placement repair's fence sorting adds every cell that is not the
+       RTL's to the fence it stands in, islands included.
+     - the spare distance check, with no island crossing an SRAM
+   * - Q6
+     - The allowance for the island's extent and the distance measure were not
+       defined, and the nearest island by its nearest cell can be the wrong
+       one.
+     - minor
+     - The site is the island's centre, distances run between cell centres,
+       and a cell takes the smallest, over complete islands, of the largest
+       distance to the island's 14 cells. The cover radius is 180 um, which
+       leaves 20 um for the island's half-extent and legalization.
+     - the spare distance check
+   * - Q7
+     - A fix that joins a spare flop to a clock leaf, reset or scan enable net
+       with eight loads breaks the fanout limit of 8, and no buffer may be
+       added.
+     - moderate
+     - The procedure takes a leaf or branch with seven loads or fewer, of
+       which the trees have many.
+     - sign-off's electrical check on each metal fix
+   * - Q8
+     - Scan group 2 has two trees (core root 2 and ``clk_res``), so "the
+       group's tree" is ambiguous, and a chain link between them is the pair
+       that set the +0.041 ns hold of release 1.1.
+     - moderate
+     - The spare flop takes a leaf of the clock that the new RTL gives the
+       register, and joins the chain between two registers on that same leaf,
+       taking its scan input from an existing hold buffer's output where
+       there is one.
+     - sign-off's equiv clock check and hold slack on each metal fix
+   * - Q9
+     - The Scan section said every register is scanned, and a stitch after
+       the island stage would take the spare flops into the chains.
+     - moderate
+     - The chains are stitched before the island stage, and the scan rule
+       covers the functional registers. The floorplan and scan chain checks
+       count the spare flops apart and find them outside the chains.
+     - the floorplan check; the scan shift simulation
+   * - Q10
+     - The spare flops have no clock, so a timing check that fails on an
+       unclocked register or unconstrained endpoint would fail on them.
+     - minor
+     - Open until sign-off's timing checks have read the islands. The early
+       run on the placed layout and the whole run report it.
+     - sign-off's early run in CI; the constrained check
+   * - Q11
+     - The procedure compared only the database's cells, while the GDS is
+       made again with its Activ and GatPoly fill.
+     - moderate
+     - The fill's front-end tiles follow the cell outlines alone, which the fix
+       leaves as they are. A base-layer comparison of the two GDS files
+       reports every layer that differs and fails on any that is not a metal
+       or via layer.
+     - the base-layer comparison of the trial metal fix
+   * - Q12
+     - A metal-only fix cannot add an antenna diode, and a 200 um run to a
+       spare input can reach a ratio of 177 against the limit of 200.
+     - minor
+     - None in the base. A fix routes a long gate-side run on an upper layer,
+       and sign-off's antenna check judges each fix.
+     - sign-off's antenna check on the trial metal fix
+   * - Q13
+     - The plan did not state the count and utilization against the asked
+       2% and 53% +-1.
+     - minor
+     - The README gives the count, its share of the logic cells and the
+       placed utilization with and without the spares. The band is held at
+       placement, as the floorplan check holds it.
+     - the floorplan check; the README's targets table
+
+Cases worked without a fault: tie fanout and island area (250 um2), open
+outputs at LVS, spare flops without dont_touch, the chain group order, the
+revision change at equivalence once the pairs survive, and the ID values.

@@ -471,6 +471,9 @@ capture edge then falls near the middle of each beat.
    * - ``res_phase_q``
      - phase register: takes the inverse of the divider on every falling edge
        of ``clk_core``, reset to 0 by the core reset
+   * - ``u_res_phase_rst_mux``
+     - from release 2.0, the phase register's own copy of the core reset
+       multiplexer, beside the reset synchroniser
    * - ``u_res_fwd_mux``
      - drives the ``res_clk`` pad from ``res_phase_q``, or from the result
        clock (``scan_clk2``) in test mode
@@ -513,7 +516,10 @@ sent only once the result domain's own reset has been released through its
 synchroniser, so the first beat is always preceded by at least one full
 ``res_clk`` period. The release of the core reset reaches the phase register
 half a core cycle after the rising edge that releases it, so its recovery
-check has half a core cycle. When ``rst_n`` falls while ``res_clk`` is high,
+check has half a core cycle. In release 2.0, laid out from synthesis, that
+check failed by 0.51 ns at global route with the phase register at the end of
+the core reset's buffer tree, so the register takes the reset from a
+multiplexer of its own. When ``rst_n`` falls while ``res_clk`` is high,
 the phase register clears at once and that ``res_clk`` high time is cut
 short, as the divider did in release 1.0. The host must discard the beat
 taken on that edge.
@@ -577,7 +583,7 @@ with reset, the design's own register cell).
      - sg13g2_tielo
      -
 
-An island is ten spare cells and four tie cells, about 250 um2 in two rows.
+An island is ten spare cells and four tie cells, about 250 um2 in three rows.
 Its cells are named ``spare_NN_role``, with ``NN`` the island's number. Every
 input of a spare cell is tied low through one of the island's own tie cells,
 each of which drives at most eight inputs (the kit's fanout limit). Outputs are
@@ -590,23 +596,25 @@ a dont_touch register, and no step removes a register.
 Placement rule
 ~~~~~~~~~~~~~~
 
-The islands are placed by a scripted stage after global placement and before
-legalization. It covers the placed logic cells greedily from candidate sites
-on a 20 um grid that keep 25 um clear of every SRAM. A site serves a cell if
-the cell lies within 165 um (Manhattan) of it and the rectangle between them
-does not overlap an SRAM, so a fix never has to cross an SRAM strip, where
-Metal1 to Metal4 are blocked. The other 35 um of the 200 um rule are kept for
-the island's own extent and for legalization. An island that falls in a slice
-channel joins that channel's fence, as any cell added there does. The same
-rule holds in the slice channels, the spine, the corridor and the side
-margins, so the count follows from the placement (about 60 islands, 2.5% of
-the logic cells) and is not chosen.
+The islands are placed by a scripted stage after global placement and the
+scan stitch, and before legalization. It covers the placed logic cells and
+every free 10 um bin of the rows greedily, from candidate sites on a 20 um
+grid that keep 25 um clear of every SRAM. The free bins count because the
+clock tree, hold and repair buffers come later and may stand anywhere in the
+rows. A site serves a bin if the bin lies within 180 um (Manhattan) of it and
+the rectangle between them does not overlap an SRAM, so a fix never has to
+cross an SRAM strip, where Metal1 to Metal4 are blocked. The island is centred
+on its site in three rows about 23 um wide, which leaves the other 20 um of
+the 200 um rule for its half-extent and for legalization. An island that falls
+in a slice channel joins that channel's fence, since the placement repair's
+fence sorting adds every cell that is not the RTL's to the fence it stands in.
+The count follows from the rule (103 islands in run L2) and is not chosen.
 
-The spare distance check reads the final DEF and measures, for every logic
-cell of the core, the Manhattan distance to the farthest cell of the nearest
-complete island whose rectangle to the cell overlaps no SRAM. Every logic cell
-must have one within 200 um. Fill, antenna, pad and SRAM cells are not logic
-cells.
+The spare distance check reads the final DEF. For every logic cell of the
+core it takes, over the complete islands whose rectangle to the cell overlaps
+no SRAM, the smallest of the largest centre-to-centre distances to the
+island's cells. Every logic cell must have one within 200 um. Fill, antenna,
+pad and SRAM cells are not logic cells.
 
 Revision field
 ~~~~~~~~~~~~~~
@@ -630,9 +638,13 @@ only the pad, and sign-off derates the two trees apart by about 0.1 ns. The
 flow's hold repair timed the functional constraints only, where the two trees
 are clocked from one source and never see this skew. Release 2.0 repairs hold
 a second time after the clock tree, with the four scan clocks and
-``scan_en`` high, to a margin of 0.2 ns. In that view only the scan data
-inputs are timed for hold, so the buffers stay off functional paths. The
-target is +0.10 ns in every mode at both corners.
+``scan_en`` high, to a margin of 0.12 ns. In that view the D pins of the scan
+flops are hold false paths and the scan clocks are exclusive of the
+functional clocks, so only scan data inputs are padded and the buffers stay
+off functional paths. The functional hold margin of 1.0 (+0.068 ns, at the
+state SRAMs' data pins) is raised as well: the ECO stage on the routed
+database repairs hold to 0.12 ns on the extracted wires. The target is
++0.10 ns in every mode at both corners.
 
 Metal-only fix
 ~~~~~~~~~~~~~~
@@ -646,19 +658,27 @@ runs as a scripted stage on its routed database.
    Each input of a used spare cell is taken off its tie net and joined to the
    logic net, and its output replaces the old driver on the loads that the fix
    changes. No cell is added, moved, resized or removed, and fill cells stay.
-3. A spare flop that the fix uses gets its clock from a leaf net of its
-   group's tree, its reset from the reset net of its domain, and its scan
-   enable from the scan enable net. It joins the chain of a register of the
-   same group nearby: its scan input is taken from that register's output and
-   it drives the scan input of the next register in the chain. The chain
-   grows by one register and the eight chains stay within 10 of each other.
+3. A spare flop that the fix uses gets its clock from a leaf of the clock
+   that the new RTL gives the register (in scan group 2, core root 2 or the
+   ``clk_res`` tree), its reset from the reset net of that domain, and its
+   scan enable from the scan enable net, each at a leaf or branch with seven
+   loads or fewer, so that the fanout limit of 8 holds. It joins the chain
+   between two registers on the same clock leaf: its scan input is taken from
+   the first one's output, or from the output of a hold buffer already on
+   that link, and it drives the second one's scan input. The chain grows by
+   one register and the eight chains stay within 10 of each other.
 4. The wires of every net whose pins changed are removed, and global and
    detailed routing run incrementally. The router may move neighbouring wires
-   on Metal1 to Metal5, which is a metal change as well.
-5. Fill, seal ring and GDS are made again, the base layers (every cell and its
-   place, fill cells too) are compared with the base database, and sign-off's
-   frozen, equivalence, RTL, LVS, DRC, routing, antenna and timing checks run
-   on the result, with the bench on the patched sources.
+   on Metal1 to Metal5, which is a metal change as well. No antenna diode can
+   be added, so a long run to a spare input is kept on the upper layers.
+5. Fill, seal ring and GDS are made again. The fill's Activ and GatPoly
+   tiles follow the cell outlines alone, so they come out as before. The base
+   layers of the database (every cell and its place, fill cells too) are
+   compared with the base by sign-off's frozen check, and every layer of the
+   GDS with the base GDS by the base-layer comparison, which names the metal
+   and via layers that changed and fails on any other. Sign-off's frozen,
+   equivalence, RTL, LVS, DRC, routing, antenna and timing checks run on the
+   result, with the bench on the patched sources.
 
 Memory BIST
 -----------
@@ -687,8 +707,10 @@ enable are held low.
 Scan
 ----
 
-Every register is scanned, in eight chains whose lengths differ by at most 10
-registers. Chain ``k`` is scanned in on ``sen_d0[k]`` and out on ``res_d[k]``.
+Every functional register is scanned, in eight chains whose lengths differ by
+at most 10 registers. The spare flops of release 2.0 stay out of the chains
+until a metal fix uses one, since the chains are stitched before the islands
+are placed. Chain ``k`` is scanned in on ``sen_d0[k]`` and out on ``res_d[k]``.
 Scan flops replace the plain ones after floorplanning, and the chains are
 stitched by location after global placement. A chain crosses clock groups only
 from a later group to an earlier one (3 to 2 to 1 to 0). Scan clocks rise 10 ns
