@@ -53,7 +53,7 @@ export POST_PDN_TCL = $(FLOW_SCRIPTS)/pad_straps.tcl
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_post.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 
 # clock tree
@@ -67,6 +67,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
 export DESIGN_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.1
+# Scan data inputs are repaired in the shift view to the 0.1 ns that the
+# specification asks of every mode, with 20 ps for extraction.
+export SHIFT_HOLD_MARGIN = 0.12
 
 # routing
 export MIN_ROUTING_LAYER = Metal2
@@ -84,4 +87,3 @@ export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/fill_cells.tcl
 # own copies.
 export POST_DENSITY_FILL_TCL = $(FLOW_SCRIPTS)/eco.tcl
 export ECO_FILL_CELLS = $(FILL_CELLS)
-export ECO_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)

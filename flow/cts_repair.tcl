@@ -46,6 +46,39 @@ foreach inst [$block getInsts] {
 estimate_parasitics -placement
 repair_timing_helper -setup
 repair_timing_helper -hold
+
+# hold in shift
+# The functional view never sees the skew inside a scan group between its core
+# root and the result, sensor or SPI tree that the same scan clock drives, so
+# hold is repaired once more with the scan clocks and scan_en high. Only scan
+# data inputs are timed for hold in that view, which keeps the buffers off
+# functional paths, and the functional clocks are exclusive of the scan clocks.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+set functional_clocks [all_clocks]
+foreach k {0 1 2 3} {
+  create_clock -name shift_hold$k -period 40 -waveform [list [expr {10 * $k}] [expr {10 * $k + 20}]] \
+    [get_ports scan_clk$k]
+}
+set shift_clocks [get_clocks shift_hold*]
+set_clock_uncertainty -hold 0.05 $shift_clocks
+set_propagated_clock $shift_clocks
+set_clock_groups -name shift_view -physically_exclusive -group $shift_clocks -group $functional_clocks
+set data_pins [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_sdfrbpq*"] -filter "lib_pin_name == D"]
+set_false_path -hold -to $data_pins
+estimate_parasitics -placement
+report_worst_slack -min -digits 3
+repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN) -verbose
+report_worst_slack -min -digits 3
+
+unset_path_exceptions -hold -to $data_pins
+unset_clock_groups -physically_exclusive -name shift_view
+foreach k {0 1 2 3} {
+  delete_clock [get_clocks shift_hold$k]
+}
+unset_case_analysis [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
 sort_fences $fences
 detailed_placement
 check_placement -verbose

@@ -38,7 +38,11 @@ repair_design -slew_margin 15 -cap_margin 15
 unset_dont_touch $board_nets
 set resized [expr {[cell_masters] ne $masters_before}]
 puts "eco: slew and load repair [expr {$resized ? "changed cells" : "changed nothing"}]"
-if {!$resized && $setup >= 0 && $hold >= 0} {
+# hold to the specification's 0.10 ns in every mode, with 20 ps for sign-off's
+# own extraction, since the functional margin of the clock-tree stage is lost
+# to the SRAM data pins once the wires are extracted
+set hold_target 0.12
+if {!$resized && $setup >= 0 && $hold >= $hold_target} {
   puts "eco: nothing to repair"
   return
 }
@@ -46,8 +50,8 @@ if {!$resized && $setup >= 0 && $hold >= 0} {
 if {$setup < 0} {
   repair_timing -setup
 }
-if {$hold < 0} {
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+if {$hold < $hold_target} {
+  repair_timing -hold -hold_margin $hold_target
 }
 detailed_placement
 global_route -end_incremental

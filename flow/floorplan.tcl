@@ -4,7 +4,16 @@
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[regexp {u_clk_rst\.(u_\w+_mux\d?\.u_mux|u_res_buf|u_sen_inv)$} $name]} {
+  if {[regexp {u_clk_rst\.(u_\w+_mux\d?\.u_mux|u_res_buf|u_sen_inv|u_res_phase_inv)$} $name]} {
+    $inst setDoNotTouch 1
+  }
+}
+
+# metal revision tie pairs
+# Tie repair gives every load a new tie cell of its own and removes the old
+# one, which would break up the pairs, so both cells of each pair are kept.
+foreach inst [$block getInsts] {
+  if {[string match *.u_metal_rev.* [$inst getName]]} {
     $inst setDoNotTouch 1
   }
 }

@@ -46,7 +46,7 @@ foreach inst [$block getInsts] {
   if {[$inst findITerm SCD] eq "NULL"} {
     continue
   }
-  set group [clock_group $inst]
+  set group [scan_clock_group $inst]
   if {$group < 0} {
     lappend lost [$inst getName]
   } else {

@@ -64,6 +64,10 @@ estimate_parasitics -placement
 foreach root $side_roots {
   lassign $root mux registers
   set test_input [$mux findITerm A1]
+  # the result clock's phase and pad multiplexers take a tree net, not a scan clock
+  if {![dict exists $core_roots [[$test_input getNet] getName]]} {
+    continue
+  }
   set target [mean_arrival [dict get $core_roots [[$test_input getNet] getName]]]
   set count 0
   while {[set short [expr {$target - [mean_arrival $registers]}]] > 0.05 && $count < 30} {

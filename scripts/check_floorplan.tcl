@@ -1,7 +1,6 @@
 set project [file dirname [file dirname [file normalize [info script]]]]
 source $project/flow/pinout.tcl
 source $project/flow/clock_groups.tcl
-source $project/scripts/scan_clock_group.tcl
 source $project/scripts/pad_points.tcl
 
 read_lef $::env(TECH_LEF)
@@ -37,13 +36,20 @@ proc um {value} {
 set core [$block getCoreArea]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set used 0.0
+set spare_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || ([$master isCore] && ![$master isFiller])} {
-    set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    set used [expr {$used + $area}]
+    if {[string match spare_* [$inst getName]]} {
+      set spare_area [expr {$spare_area + $area}]
+    }
   }
 }
 set utilization [expr {100.0 * $used / $core_area}]
+puts [format "note  utilization without the spare islands: %.2f%% (%.0f um2 of spares)" \
+  [expr {100.0 * ($used - $spare_area) / $core_area}] $spare_area]
 # The 53% is the placed layout's. The clock tree and later repair add to it,
 # so a later layout only reports its figure.
 if {![info exists ::env(LAYOUT_STAGE)] || $::env(LAYOUT_STAGE) eq "place"} {
@@ -396,12 +402,20 @@ proc pad_net {port} {
   }
 }
 
+# spare flops stay out of the chains until a metal fix uses them
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SCD] ne "NULL"} {
+  if {[$inst findITerm SCD] eq "NULL"} {
+    continue
+  }
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops
+  } else {
     incr scan_flops
   }
 }
+puts "note  spare flops outside the chains: $spare_flops"
 set lengths {}
 set chain_faults {}
 for {set k 0} {$k < 8} {incr k} {
@@ -448,6 +462,51 @@ set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$len
 set total [tcl::mathop::+ {*}$lengths]
 report "scan chains" [expr {[llength $chain_faults] == 0 && $spread <= 10 && $total == $scan_flops}] \
   "lengths $lengths, spread $spread (10 at most), $total of $scan_flops scan registers [join $chain_faults {; }]"
+
+# metal revision pairs side by side, one cell of each driving its bit
+set pair_faults {}
+set pairs 0
+foreach inst [$block getInsts] {
+  if {![regexp {^(.*u_metal_rev\.g_bit\\\[\d\\\])\.u_low$} [$inst getName] -> bit]} {
+    continue
+  }
+  incr pairs
+  set high [$block findInst $bit.u_high]
+  if {$high eq "NULL"} {
+    lappend pair_faults "$bit has no high cell"
+    continue
+  }
+  set drivers 0
+  foreach iterm [list [$inst findITerm L_LO] [$high findITerm L_HI]] {
+    if {[$iterm getNet] ne "NULL"} {
+      incr drivers
+    }
+  }
+  lassign [$inst getLocation] low_x low_y
+  lassign [$high getLocation] high_x high_y
+  set gap [expr {abs($high_x - $low_x) - [[[expr {$high_x > $low_x ? $inst : $high}] getMaster] getWidth]]}]
+  if {$drivers != 1 || $low_y != $high_y || $gap != 0} {
+    lappend pair_faults "$bit: $drivers cells in use, [um [expr {abs($high_y - $low_y)}]] um apart in y, gap [um $gap] um"
+  }
+}
+report "revision pairs" [expr {$pairs == 4 && [llength $pair_faults] == 0}] \
+  "$pairs pairs (4), side by side with one cell in use [join $pair_faults {; }]"
+
+# unused spare flops on their ties
+set spare_faults {}
+foreach inst [$block getInsts] {
+  if {![string match spare_*_flop_* [$inst getName]]} {
+    continue
+  }
+  foreach pin {D SCD SCE RESET_B CLK} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL" || ![string match spare_*_tie_?_net [$net getName]]} {
+      lappend spare_faults "[$inst getName]/$pin"
+    }
+  }
+}
+report "spare flops" [expr {$spare_flops > 0 && [llength $spare_faults] == 0}] \
+  "$spare_flops spare flops with every input on a tie cell [join [lrange $spare_faults 0 4] {, }]"
 
 if {$failures > 0} {
   puts "floorplan check: $failures failed"

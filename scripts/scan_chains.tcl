@@ -1,6 +1,5 @@
 set project [file dirname [file dirname [file normalize [info script]]]]
 source $project/flow/clock_groups.tcl
-source $project/scripts/scan_clock_group.tcl
 
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
@@ -104,9 +103,10 @@ for {set k 0} {$k < 8} {incr k} {
   puts "chain $k: $position registers"
 }
 
+# spare flops stay out of the chains until a metal fix uses them
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SCD] ne "NULL"} {
+  if {[$inst findITerm SCD] ne "NULL" && ![string match spare_* [$inst getName]]} {
     incr scan_flops
   }
 }
