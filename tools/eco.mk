@@ -1,22 +1,22 @@
-# release 1.1: the result port ECO on the routed database of release 1.0
+# metal-only fix on the routed database of release 2.0
 # The patches in eco/ are applied to a copy of the sources, which is then
-# synthesized for the equivalence checks and for the ECO's new logic. The
-# layout starts from 1.0's final database and changes only what the ECO
-# stage script adds.
+# synthesized for the equivalence checks. The layout starts from 2.0's final
+# database and changes only the wiring that the ECO stage script rewires onto
+# spare cells.
 ECO_DIR = $(BUILD)/eco
 ECO_SRC = $(ECO_DIR)/src
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 ECO_COPIED = rtl constraints tb model tests design.json
 ECO_SYNTH_DIR = $(ECO_DIR)/synth
 ECO_NETLIST = $(ECO_SYNTH_DIR)/ocala_fpr.v
-ECO_VARIANT = v1_1
+ECO_VARIANT = v2_0_metal
 ECO_RESULTS = $(PNR_WORK)/results/ihp-sg13g2/ocala_fpr/$(ECO_VARIANT)
 ECO_LOGS = $(PNR_WORK)/logs/ihp-sg13g2/ocala_fpr/$(ECO_VARIANT)
 ECO_FINAL = $(ECO_DIR)/final
 ECO_RUN = PLACE_DIR=$(abspath $(PLACE_DIR)) $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run SHELL=/bin/bash .SHELLFLAGS="-o pipefail -c"
 ECO_ORFS = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT)
 
-.PHONY: eco-src eco-synth eco-layout eco-gds eco
+.PHONY: eco-src eco-synth eco-layout eco-gds metal-eco metal-eco-signoff metal-eco-layers
 
 # patched sources
 # design.json of the copy names its files from the checkout's root, as the
@@ -52,14 +52,14 @@ $(ECO_NETLIST): $(ECO_DIR)/design.md5 tools/synth.tcl
 
 eco-synth: $(ECO_NETLIST)
 
-# the ECO stage on 1.0's final database
+# the ECO stage on 2.0's final database
 # Its result is the variant's 6_1_fill.odb, from which the flow's own final
-# report writes the DEF, netlist and parasitics as it does for 1.0.
-$(ECO_RESULTS)/6_1_fill.odb: $(FINAL_DIR)/ocala_fpr.def $(ECO_DIR)/design.md5 flow/eco_result_port.tcl flow/spef_ports.tcl
+# report writes the DEF, netlist and parasitics as it does for 2.0.
+$(ECO_RESULTS)/6_1_fill.odb: $(FINAL_DIR)/ocala_fpr.def $(ECO_DIR)/design.md5 flow/metal_eco.tcl flow/spef_ports.tcl
 	mkdir -p $(ECO_RESULTS)
 	ECO_START_DB=$(abspath $(FINAL_DIR)/ocala_fpr.odb) ECO_SDC=$(abspath $(ECO_SRC)/constraints/func.sdc) \
-	  $(ECO_RUN) RUN_SCRIPT=$(abspath flow/eco_result_port.tcl) RUN_LOG_NAME_STEM=6_1_eco_result_port
-	grep -E '^eco:' $(ECO_LOGS)/6_1_eco_result_port.log
+	  $(ECO_RUN) RUN_SCRIPT=$(abspath flow/metal_eco.tcl) RUN_LOG_NAME_STEM=6_1_metal_eco
+	grep -E '^eco:' $(ECO_LOGS)/6_1_metal_eco.log
 
 $(ECO_FINAL)/ocala_fpr.def: $(ECO_RESULTS)/6_1_fill.odb flow/final_timing.tcl
 	rm -f $(ECO_LOGS)/6_report.log
@@ -77,7 +77,7 @@ $(ECO_FINAL)/ocala_fpr.def: $(ECO_RESULTS)/6_1_fill.odb flow/final_timing.tcl
 
 eco-layout: $(ECO_FINAL)/ocala_fpr.def
 
-# GDS with seal ring and fill, as for 1.0
+# GDS with seal ring and fill, as for 2.0
 $(ECO_RESULTS)/6_final.gds: $(ECO_FINAL)/ocala_fpr.def
 	$(ECO_ORFS) do-gds
 
@@ -94,4 +94,18 @@ $(ECO_FINAL)/ocala_fpr.gds: $(ECO_RESULTS)/6_2_seal.gds scripts/seal_fill.py
 
 eco-gds: $(ECO_FINAL)/ocala_fpr.gds
 
-eco: eco-synth eco-gds
+# the fix's own sign-off checks, and its bench on the patched sources
+METAL_ECO_CONFIG = signoff/ocala_fpr_metal_eco.toml
+METAL_ECO_CHECKS = lock,design,bench,frozen,equiv,rtl,lvs,drc,routing,antenna,timing
+METAL_ECO_OUT = $(BUILD)/signoff/run_metal_eco
+
+metal-eco: eco-synth eco-gds
+
+metal-eco-signoff: metal-eco
+	signoff run $(METAL_ECO_CONFIG) --only $(METAL_ECO_CHECKS) --out $(METAL_ECO_OUT) $(SIGNOFF_FLAGS)
+
+# every GDS layer against 2.0's, only metal and via layers may differ
+metal-eco-layers: eco-gds
+	$(KIT_KLAYOUT) -r scripts/base_layers.py -rd base=$(FINAL_DIR)/ocala_fpr.gds \
+	  -rd changed=$(ECO_FINAL)/ocala_fpr.gds | tee $(ECO_DIR)/base_layers.txt
+	tail -n 1 $(ECO_DIR)/base_layers.txt | grep -q PASS

@@ -3,10 +3,8 @@
 # these targets never remake, with the parasitics that sign-off extracted.
 SIGNOFF_RUN ?= $(BUILD)/signoff/run_final
 HANDOFF_RUN ?= W6
-HANDOFF_DIR_1.0 = $(BUILD)/handoff
-HANDOFF_DIR_1.1 = $(BUILD)/handoff_v1_1
-HANDOFF_DIR = $(HANDOFF_DIR_$(RELEASE))
-HANDOFF_WORK = $(BUILD)/h_handoff$(if $(filter 1.1,$(RELEASE)),_v1_1)
+HANDOFF_DIR = $(BUILD)/handoff
+HANDOFF_WORK = $(BUILD)/h_handoff
 HANDOFF_THREADS ?= 4
 # The timer of the read-back and sign-off's differ by up to 17 ps on hold,
 # and the models' tables by up to 20 ps at the result port.
@@ -47,15 +45,14 @@ handoff-timer-run = $(handoff-check-run) OPENROAD_EXE=$(shell command -v $(HANDO
 
 .PHONY: handoff handoff-release handoff-views handoff-reports handoff-check
 
-# Both releases are handed off, one after the other, unless RELEASE is given.
-HANDOFF_RELEASES = $(if $(filter command line,$(origin RELEASE)),$(RELEASE),1.0 1.1)
-
+# 2.0 is handed off here, 1.0 and 1.1 in the work tree of their commit.
 handoff:
-	status=0; \
-	for release in $(HANDOFF_RELEASES); do \
-	  $(MAKE) --no-print-directory handoff-release RELEASE=$$release || status=1; \
-	done; \
-	exit $$status
+ifeq ($(RELEASE),2.0)
+	$(MAKE) --no-print-directory handoff-release
+else
+	$(MAKE) --no-print-directory release-tree
+	$(MAKE) -C $(RELEASE_TREE) --no-print-directory handoff RELEASE=$(RELEASE) HANDOFF_RUN=$(HANDOFF_RUN)
+endif
 
 # The steps run one after another, also under make -j, since the check
 # reads the views and the manifest lists everything. A failed read-back

@@ -1,12 +1,12 @@
-# result port at the pads, as the host of release 1.1 takes it
+# result port at the pads, as the host takes it
 # The testbench's host run goes through the routed netlist with the delays of
 # each sign-off corner, and tests/host/host_monitor.sv judges every pad
 # transition of res_d and res_valid against the rising edges of res_clk.
-HOST_LAYOUT_DIR ?= $(ECO_FINAL)
-HOST_SIGNOFF_RUN ?= $(BUILD)/signoff/run_eco
-HOST_SRC ?= $(ECO_SRC)
+HOST_LAYOUT_DIR ?= $(LAYOUT_DIR)
+HOST_SIGNOFF_RUN ?= $(SIGNOFF_OUT)
+HOST_SRC ?= $(SOURCE_DIR)
 HOST_SDC ?= $(HOST_SRC)/constraints/func.sdc
-HOST_DIR ?= $(ECO_DIR)/host
+HOST_DIR ?= $(CHECK_DIR)/host
 HOST_THREADS ?= 4
 HOST_PLUSARGS ?=
 HOST_CORNERS = slow_1p08V_125C fast_1p32V_m40C

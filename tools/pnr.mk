@@ -52,7 +52,7 @@ endef
 $(eval $(call pnr-stage,2_1_floorplan,flow/config.mk flow/floorplan.tcl flow/pinout.tcl flow/pad_ring.tcl flow/tracks.tcl flow/layers.tcl flow/scan_swap.tcl))
 $(eval $(call pnr-stage,2_2_floorplan_macro,flow/macros.tcl flow/regions.tcl))
 $(eval $(call pnr-stage,2_4_floorplan_pdn,flow/pdn.tcl flow/pad_straps.tcl))
-$(eval $(call pnr-stage,3_3_place_gp,flow/scan_stitch.tcl flow/clock_groups.tcl))
+$(eval $(call pnr-stage,3_3_place_gp,flow/global_place_post.tcl flow/scan_stitch.tcl flow/clock_groups.tcl flow/spares.tcl scripts/spare_sites.py))
 $(eval $(call pnr-stage,3_5_place_dp,flow/place_repair.tcl flow/fences.tcl))
 $(eval $(call pnr-stage,4_1_cts,flow/cts_prepare.tcl flow/cts_repair.tcl flow/sram_clock.tcl flow/test_clocks.tcl))
 $(eval $(call pnr-stage,5_1_grt,flow/grt_layers.tcl))

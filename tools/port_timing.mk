@@ -1,7 +1,7 @@
 # result port against its targets at the pads, one corner a session
-PORT_LAYOUT_DIR ?= $(BUILD)/eco/final
-PORT_SIGNOFF_RUN ?= $(BUILD)/signoff/run_eco
-PORT_SDC ?= $(BUILD)/eco/src/constraints/func.sdc
+PORT_LAYOUT_DIR ?= $(LAYOUT_DIR)
+PORT_SIGNOFF_RUN ?= $(SIGNOFF_OUT)
+PORT_SDC ?= $(SOURCE_DIR)/constraints/func.sdc
 PORT_DIR ?= $(BUILD)/checks/port
 PORT_CORNERS ?= slow_1p08V_125C fast_1p32V_m40C
 PORT_THREADS ?= 4

@@ -4,10 +4,9 @@ LAYOUT_DIR = $(BUILD)/$(SIGNOFF_STAGE)
 CHECK_DIR = $(BUILD)/checks/$(SIGNOFF_STAGE)
 SIGNOFF_OUT ?= $(BUILD)/signoff/run_$(SIGNOFF_STAGE)
 LAYOUT_TARGET = $(if $(filter final,$(SIGNOFF_STAGE)),gds,place)
-OWN_CHECKS = scan-sim reset-sim ir-drop hold-buffers floorplan-check
-# the result port of 1.1 at the pads, which reads sign-off's parasitics
-LATE_CHECKS_1.1 = port-timing host-sim
-LATE_CHECKS = $(LATE_CHECKS_$(RELEASE))
+OWN_CHECKS = scan-sim reset-sim ir-drop hold-buffers floorplan-check spare-distance
+# the result port at the pads, which reads sign-off's parasitics
+LATE_CHECKS = port-timing host-sim
 
 # The layout is read as it stands and never remade here, since its make
 # rules would run the flow again.
@@ -15,6 +14,17 @@ layout-present = test -f $(LAYOUT_DIR)/ocala_fpr.def || { echo "no layout in $(L
 layout-run = LAYOUT_DEF=$(abspath $(LAYOUT_DIR)/ocala_fpr.def) $(PNR_RUN)
 
 .PHONY: signoff scan-chains hold-buffers floorplan-check ir-drop ir-pictures power-sources drc-full
+.PHONY: spare-distance
+
+# spare islands within 200 um of every logic cell, none across an SRAM
+SPARE_ROLES = flop_a,flop_b,buf8,mux2,xor2,a22oi,nand2,nor2,inv_a,inv_b,tie_a,tie_b,tie_c,tie_d
+spare-distance:
+	@$(layout-present)
+	mkdir -p $(CHECK_DIR)
+	python3 scripts/spare_distance.py --no-macro-crossing --roles $(SPARE_ROLES) \
+	  --out $(CHECK_DIR)/spare_distance.txt $(LAYOUT_DIR)/ocala_fpr.def > /dev/null \
+	  || { tail -n 16 $(CHECK_DIR)/spare_distance.txt; exit 1; }
+	tail -n 16 $(CHECK_DIR)/spare_distance.txt
 
 # chain order and capture samples, traced in the DEF
 scan-chains:
@@ -85,32 +95,27 @@ drc-full:
 	signoff run $(DRC_FULL_DIR)/ocala_fpr.toml -D stage=$(SIGNOFF_STAGE) --only drc --out $(DRC_FULL_OUT)
 
 # from sources to a verdict
-# Both releases are signed off, one after the other, unless RELEASE is given.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run's figures. 1.1
-# reuses the 1.0 layout that the same call has just built, since making it
-# again would only repeat the GDS.
-SIGNOFF_RELEASES = $(if $(filter command line,$(origin RELEASE)),$(RELEASE),1.0 1.1)
-
+# 2.0 is signed off here. RELEASE=1.0 or 1.1 signs off that release in the
+# work tree of its commit, with that commit's own targets and checks. The
+# frozen outline of 2.0 is read from 1.0's rebuilt final DEF.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run's figures.
 .PHONY: signoff-release
 
 signoff:
-	status=0; base=; \
-	for release in $(SIGNOFF_RELEASES); do \
-	  $(MAKE) --no-print-directory signoff-release RELEASE=$$release ECO_BASE_BUILT=$$base || status=1; \
-	  base=1; \
-	done; \
-	exit $$status
+ifeq ($(RELEASE),2.0)
+	$(MAKE) --no-print-directory signoff-release
+else
+	$(MAKE) --no-print-directory release-tree
+	$(MAKE) -C $(RELEASE_TREE) --no-print-directory signoff RELEASE=$(RELEASE) THREADS=$(THREADS) \
+	  SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"
+endif
 
 # Sign-off runs in the background while the own checks run, and each own
 # check keeps going after another fails, so that the summary has them all.
 signoff-release:
 	$(MAKE) --no-print-directory synth
-ifeq ($(RELEASE),1.1)
-	$(if $(ECO_BASE_BUILT),,$(MAKE) --no-print-directory place gds)
-	$(MAKE) --no-print-directory -o $(FINAL_DIR)/ocala_fpr.def eco-synth eco-gds
-else
 	$(MAKE) --no-print-directory place $(LAYOUT_TARGET)
-endif
+	test -f $(RELEASE_TREE)/build/final/ocala_fpr.def || $(MAKE) --no-print-directory release-build
 	rm -rf $(CHECK_DIR)
 	mkdir -p $(CHECK_DIR)
 	{ signoff run $(SIGNOFF_CONFIG) -D stage=$(SIGNOFF_STAGE) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
