@@ -2,22 +2,15 @@ BUILD ?= build
 THREADS ?= 8
 
 # release under test
-# 1.0 is the frozen design. 1.1 is the result port ECO on 1.0's routed
-# database, whose patched sources lie in build/eco/src.
-RELEASE ?= 1.0
-ifeq ($(RELEASE),1.1)
-SIGNOFF_CONFIG = signoff/ocala_fpr_eco.toml
-SIGNOFF_STAGE ?= eco/final
-SIGNOFF_OUT = $(BUILD)/signoff/run_eco
-SIGNOFF_RUN ?= $(BUILD)/signoff/run_eco
-SOURCE_DIR = $(BUILD)/eco/src
-DESIGN_JSON = $(BUILD)/eco/design.json
-else ifeq ($(RELEASE),1.0)
+# 2.0 is built here from synthesis. 1.0 and 1.1 are built from the commit
+# that released them, in a work tree of their own (earlier releases, below).
+RELEASE ?= 2.0
+ifeq ($(RELEASE),2.0)
 SIGNOFF_CONFIG = signoff/ocala_fpr.toml
 SOURCE_DIR = .
 DESIGN_JSON = design.json
-else
-$(error RELEASE is 1.0 or 1.1)
+else ifeq ($(filter 1.0 1.1,$(RELEASE)),)
+$(error RELEASE is 2.0, 1.1 or 1.0)
 endif
 
 .PHONY: all ci readme-picture
@@ -41,3 +34,24 @@ ci:
 readme-picture: picture route-picture
 	convert $(BUILD)/place/ocala_fpr_cells.png -resize 480x -colors 64 runs/layout_placed.png
 	convert $(BUILD)/final/ocala_fpr.png -resize 480x -colors 64 runs/layout_routed.png
+
+# earlier releases
+# 1.0 and 1.1 come from the commit of the 1.1 release, whose sources and
+# scripts build 1.0 from synthesis and 1.1 as its ECO. Their DEF and GDS are
+# compared with the hashes recorded in runs/release_hashes.csv.
+RELEASE_COMMIT = 0be18ab
+RELEASE_TREE = $(BUILD)/releases/tree
+RELEASE_THREADS ?= $(THREADS)
+
+.PHONY: release-tree release-build release-hashes
+
+release-tree:
+	test -d $(RELEASE_TREE) || git worktree add --detach -f $(RELEASE_TREE) $(RELEASE_COMMIT)
+	test "$$(git -C $(RELEASE_TREE) rev-parse --short=7 HEAD)" = $(RELEASE_COMMIT)
+
+release-build: release-tree
+	$(MAKE) -C $(RELEASE_TREE) --no-print-directory gds eco-gds THREADS=$(RELEASE_THREADS)
+
+release-hashes: release-build
+	python3 scripts/release_hashes.py --reference runs/release_hashes.csv \
+	  1.0:$(RELEASE_TREE)/build/final 1.1:$(RELEASE_TREE)/build/eco/final
