@@ -24,6 +24,42 @@ source [file join [file dirname [info script]] test_clocks.tcl]
 read_sdc $::env(DESIGN_SDC)
 set_propagated_clock [all_clocks]
 
+# res_clk phase cells on the divider's clock net
+# The phase register's inverter and test multiplexer hang on core root 2, and
+# the phase register stands where placement put it, so in test mode, where it
+# takes the divider's output on the same edge, its clock came about 0.7 ns
+# after the divider's and hold failed. Once the delay in front of the trees is
+# in, both cells move onto the divider's own clock net and, with the phase
+# register, beside the divider, as in release 1.1.
+set divider NULL
+foreach inst [$block getInsts] {
+  if {[string match {u_core.u_clk_rst.res_div_q*} [$inst getName]]} {
+    set divider $inst
+  }
+}
+set divider_leaf [[$divider findITerm CLK] getNet]
+lassign [$divider getLocation] divider_x divider_y
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set offset 0
+foreach {name pin} {u_core.u_clk_rst.u_res_phase_inv A u_core.u_clk_rst.u_res_phase_mux.u_mux A1} {
+  set inst [$block findInst $name]
+  set iterm [$inst findITerm $pin]
+  unset_dont_touch [get_cells $name]
+  $iterm disconnect
+  $iterm connect $divider_leaf
+  set_dont_touch [get_cells $name]
+  incr offset $row_height
+  $inst setLocation $divider_x [expr {$divider_y + $offset}]
+  $inst setPlacementStatus PLACED
+}
+foreach inst [$block getInsts] {
+  if {[string match {u_core.u_clk_rst.res_phase_q*} [$inst getName]]} {
+    $inst setLocation $divider_x [expr {$divider_y - $row_height}]
+    $inst setPlacementStatus PLACED
+  }
+}
+puts "res_clk phase cells on [$divider_leaf getName] with [llength [$divider_leaf getITerms]] pins"
+
 # scan-in branches
 # Hold repair leaves a net alone that also drives a kept clock cell, such as
 # the divider's output into u_res_buf, so a scan input on one gets a buffer
@@ -50,9 +86,23 @@ repair_timing_helper -hold
 # hold in shift
 # The functional view never sees the skew inside a scan group between its core
 # root and the result, sensor or SPI tree that the same scan clock drives, so
-# hold is repaired once more with the scan clocks and scan_en high. Only scan
-# data inputs are timed for hold in that view, which keeps the buffers off
-# functional paths, and the functional clocks are exclusive of the scan clocks.
+# hold is repaired once more with the scan clocks and scan_en high, and the
+# functional clocks exclusive of the scan clocks. A D pin whose functional
+# setup slack is under 1 ns is a hold false path in that view, so that no
+# buffer lands on a path that is short of time in functional use. The rest,
+# such as the sensor lanes' half-cycle paths, which come on one edge in test
+# mode, are repaired with the scan data inputs.
+set data_pins {}
+set least_slack 1e9
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_sdfrbpq*"] -filter "lib_pin_name == D"] {
+  set slack [get_property $pin slack_max]
+  set least_slack [expr {min($least_slack, $slack)}]
+  if {$slack < 1.0} {
+    lappend data_pins $pin
+  }
+}
+puts [format "shift hold view: %d D pins with under 1 ns of functional setup slack left out, least %.3f ns" \
+  [llength $data_pins] $least_slack]
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 set functional_clocks [all_clocks]
@@ -64,20 +114,26 @@ set shift_clocks [get_clocks shift_hold*]
 set_clock_uncertainty -hold 0.05 $shift_clocks
 set_propagated_clock $shift_clocks
 set_clock_groups -name shift_view -physically_exclusive -group $shift_clocks -group $functional_clocks
-set data_pins [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_sdfrbpq*"] -filter "lib_pin_name == D"]
-set_false_path -hold -to $data_pins
+if {[llength $data_pins] > 0} {
+  set_false_path -hold -to $data_pins
+}
 estimate_parasitics -placement
 report_worst_slack -min -digits 3
 repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN) -verbose
 report_worst_slack -min -digits 3
 
-unset_path_exceptions -hold -to $data_pins
+if {[llength $data_pins] > 0} {
+  unset_path_exceptions -hold -to $data_pins
+}
 unset_clock_groups -physically_exclusive -name shift_view
 foreach k {0 1 2 3} {
   delete_clock [get_clocks shift_hold$k]
 }
 unset_case_analysis [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
+
+# spare islands for the cells that the first pass misses
+source [file join [file dirname [info script]] spares.tcl]
 
 sort_fences $fences
 detailed_placement

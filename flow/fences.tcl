@@ -37,6 +37,10 @@ proc sort_fences {fences} {
     if {$group eq $here} {
       continue
     }
+    # a spare island in the register file's guide region keeps its group
+    if {$group ne "NULL" && [[$group getRegion] getRegionType] eq "INCLUSIVE"} {
+      continue
+    }
     if {$group ne "NULL"} {
       $group removeInst $inst
     }

@@ -18,3 +18,12 @@ foreach net [$block getNets] {
   }
 }
 save_image -width 2400 $::env(LAYOUT_DIR)/ocala_fpr_cells.png
+
+# spare islands with the SRAMs and pads, every other cell dropped
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match spare_* [$inst getName]] && ![$master isBlock] && ![$master isPad]} {
+    odb::dbInst_destroy $inst
+  }
+}
+save_image -width 2400 $::env(LAYOUT_DIR)/ocala_fpr_spares.png

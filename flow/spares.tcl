@@ -1,5 +1,5 @@
 set block [ord::get_db_block]
-set spare_radius 180.0
+set spare_radius 170.0
 
 # island contents: row, role, cell, tie cell for its inputs
 # Each tie cell drives at most eight inputs, the kit's fanout limit.
@@ -29,9 +29,14 @@ proc box_microns {box} {
 set cells {}
 set macros {}
 set keepouts {}
+set islands [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock]} {
+  if {[regexp {^spare_(\d+)_} [$inst getName] -> island_number]} {
+    set box [$inst getBBox]
+    dict lappend islands [scan $island_number %d] [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+      [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+  } elseif {[$master isBlock]} {
     set box [box_microns [$inst getBBox]]
     lappend macros $box
     lassign $box x1 y1 x2 y2
@@ -44,15 +49,31 @@ foreach inst [$block getInsts] {
 }
 set core [box_microns [$block getCoreArea]]
 
+# the register file's guide region, which its own cells fill: an island
+# sited in it joins its group, or legalization pushes the island out of it
+set guides {}
+foreach region [$block getRegions] {
+  if {[$region getRegionType] eq "INCLUSIVE"} {
+    foreach box [$region getBoundaries] {
+      lappend guides [list [box_microns $box] [lindex [$region getGroups] 0]]
+    }
+  }
+}
+
 # sites by a greedy cover of the logic cells
-# The radius leaves 20 um of the 200 um rule for the island's own extent and
+# The radius leaves 30 um of the 200 um rule for the island's own extent and
 # for legalization.
+# A second pass after the clock tree sees the islands where legalization
+# left them, and adds islands only for the cells that they miss by the rule
+# less 10 um, kept for the later repairs.
 set work_dir [file join $::env(RESULTS_DIR) spares]
 file mkdir $work_dir
-set layout_file [file join $work_dir layout.json]
-set sites_file [file join $work_dir sites.txt]
+set pass [expr {[dict size $islands] == 0 ? "first" : "second"}]
+set layout_file [file join $work_dir layout_$pass.json]
+set sites_file [file join $work_dir sites_$pass.txt]
 set out [open $layout_file w]
-puts $out "{\"core\": \[[join $core ,]\], \"halo\": 5.0,"
+puts $out "{\"core\": \[[join $core ,]\], \"halo\": 5.0, \"limit\": 190.0,"
+puts $out " \"islands\": \[[join [lmap members [dict values $islands] {string cat \[ [join [lmap m $members {string cat \[ [join $m ,] \]}] ,] \]}] ,]\],"
 puts $out " \"macros\": \[[join [lmap box $macros {string cat \[ [join $box ,] \]}] ,]\],"
 puts $out " \"keepouts\": \[[join [lmap box $keepouts {string cat \[ [join $box ,] \]}] ,]\],"
 puts $out " \"cells\": \[[join [lmap cell $cells {string cat \[ [join $cell ,] \]}] ,]\]}"
@@ -70,7 +91,8 @@ proc place_spare {inst rows row site_y row_height} {
 # islands at each site
 set site_height [[lindex [$block getRows] 0] getSite]
 set row_height [microns [$site_height getHeight]]
-set number 0
+set number [tcl::mathfunc::max 0 {*}[dict keys $islands]]
+set first_new [expr {$number + 1}]
 set sites [open $sites_file]
 while {[gets $sites line] >= 0} {
   lassign $line site_x site_y
@@ -106,27 +128,20 @@ while {[gets $sites line] >= 0} {
     place_spare $inst $rows 2 $site_y $row_height
     dict set rows 2 [expr {[dict get $rows 2] + [microns [[$inst getMaster] getWidth]]}]
   }
+  foreach guide $guides {
+    lassign $guide box group
+    lassign $box x1 y1 x2 y2
+    if {$site_x >= $x1 && $site_x <= $x2 && $site_y >= $y1 && $site_y <= $y2} {
+      foreach inst [$block getInsts] {
+        if {[string match ${prefix}_* [$inst getName]]} {
+          $group addInst $inst
+        }
+      }
+      puts "spares: $prefix joins [$group getName]"
+    }
+  }
 }
 close $sites
-puts "spares: $number islands of [expr {[llength $island] / 4}] cells and [llength $ties] tie cells"
-
-# revision tie pairs side by side
-# The pair's unused cell has no load, so global placement leaves it anywhere.
-foreach inst [$block getInsts] {
-  if {![regexp {^(.*u_metal_rev\.g_bit\\\[\d\\\])\.u_low$} [$inst getName] -> bit]} {
-    continue
-  }
-  set low $inst
-  set high [$block findInst $bit.u_high]
-  if {[[$low findITerm L_LO] getNet] ne "NULL"} {
-    lassign [list $low $high] used unused
-  } else {
-    lassign [list $high $low] used unused
-  }
-  lassign [$used getLocation] x y
-  $unused setLocation [expr {$x + [[$used getMaster] getWidth]}] $y
-  $unused setPlacementStatus PLACED
-  puts "revision pair $bit: [$used getName] in use"
-}
+puts "spares, $pass pass: [expr {$number - $first_new + 1}] new islands, $number in all, of [expr {[llength $island] / 4}] cells and [llength $ties] tie cells"
 
 global_connect

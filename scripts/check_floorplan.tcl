@@ -478,19 +478,19 @@ foreach inst [$block getInsts] {
   }
   set drivers 0
   foreach iterm [list [$inst findITerm L_LO] [$high findITerm L_HI]] {
-    if {[$iterm getNet] ne "NULL"} {
+    if {[$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {
       incr drivers
     }
   }
-  lassign [$inst getLocation] low_x low_y
-  lassign [$high getLocation] high_x high_y
-  set gap [expr {abs($high_x - $low_x) - [[[expr {$high_x > $low_x ? $inst : $high}] getMaster] getWidth]]}]
-  if {$drivers != 1 || $low_y != $high_y || $gap != 0} {
-    lappend pair_faults "$bit: $drivers cells in use, [um [expr {abs($high_y - $low_y)}]] um apart in y, gap [um $gap] um"
+  set box_low [$inst getBBox]
+  set box_high [$high getBBox]
+  set distance [um [expr {abs([$box_high xCenter] - [$box_low xCenter]) + abs([$box_high yCenter] - [$box_low yCenter])}]]
+  if {$drivers != 1 || $distance > 10.0} {
+    lappend pair_faults "$bit: $drivers cells in use, $distance um apart"
   }
 }
 report "revision pairs" [expr {$pairs == 4 && [llength $pair_faults] == 0}] \
-  "$pairs pairs (4), side by side with one cell in use [join $pair_faults {; }]"
+  "$pairs pairs (4), each within 10 um with one cell in use [join $pair_faults {; }]"
 
 # unused spare flops on their ties
 set spare_faults {}

@@ -62,6 +62,23 @@ def main():
         sums[key] = (sum_x + x, sum_y + y)
     centres = {key: (sums[key][0] / bins[key], sums[key][1] / bins[key]) for key in bins}
 
+    # cells that a placed island already serves, by the largest distance to
+    # its members, are left out
+    limit = layout.get("limit", 0.0)
+    islands = layout.get("islands", [])
+    if islands:
+        centroids = [(sum(x for x, _ in members) / len(members), sum(y for _, y in members) / len(members))
+                     for members in islands]
+
+        def served(x, y):
+            for members, (cx, cy) in zip(islands, centroids):
+                if abs(cx - x) + abs(cy - y) > limit:
+                    continue
+                if max(abs(mx - x) + abs(my - y) for mx, my in members) <= limit and \
+                        not crosses(x, y, cx, cy, macros):
+                    return True
+            return False
+
     # every free bin of the core as well, since the tree, hold and repair
     # buffers that come after this stage may stand anywhere in the rows
     y = core[1] + BIN / 2
@@ -74,6 +91,15 @@ def main():
                 centres[key] = (x, y)
             x += BIN
         y += BIN
+
+    if islands:
+        for key in [key for key in bins if served(*centres[key])]:
+            del bins[key]
+            del centres[key]
+        if not bins:
+            open(args.out, "w").close()
+            print(f"spare sites: every logic cell served by the {len(islands)} islands placed")
+            return
 
     # candidate sites on a grid, clear of the SRAMs and their keep-outs
     # A bin counts as covered only if its mean lies a bin's width inside the
@@ -124,7 +150,8 @@ def main():
     with open(args.out, "w") as output:
         for x, y in sites:
             output.write(f"{x:.3f} {y:.3f}\n")
-    print(f"spare sites: {len(sites)} islands for {len(layout['cells'])} logic cells, radius {args.radius} um")
+    print(f"spare sites: {len(sites)} islands for {len(layout['cells'])} logic cells, radius {args.radius} um, "
+          f"{len(islands)} islands placed before")
 
 
 main()
