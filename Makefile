@@ -34,11 +34,12 @@ ci:
 readme-picture: picture route-picture
 	convert $(BUILD)/place/ocala_fpr_cells.png -resize 480x -colors 64 runs/layout_placed.png
 	convert $(BUILD)/final/ocala_fpr.png -resize 480x -colors 64 runs/layout_routed.png
+	convert $(BUILD)/final/ocala_fpr_spares.png -resize 720x -colors 64 runs/layout_spares.png
 
 # earlier releases
 # 1.0 and 1.1 come from the commit of the 1.1 release, whose sources and
 # scripts build 1.0 from synthesis and 1.1 as its ECO. Their DEF and GDS are
-# compared with the hashes recorded in runs/release_hashes.csv.
+# compared with the hashes recorded in runs/release_hashes.csv (run V1).
 RELEASE_COMMIT = 0be18ab
 RELEASE_TREE = $(BUILD)/releases/tree
 RELEASE_THREADS ?= $(THREADS)

@@ -60,21 +60,20 @@ proc nearest_spare {near role} {
   return $best
 }
 
-# a spare pin off its tie net and onto a logic net
+# a spare pin off its tie net, or an open output, onto a logic net
+# The spare gates are dont_touch, which odb enforces on every connection, so
+# the mark is lifted for the change and set again at the end of the stage.
 proc rewire {inst pin net} {
   set iterm [$inst findITerm $pin]
   set old [$iterm getNet]
   $inst setDoNotTouch 0
-  $iterm disconnect
-  $iterm connect $net
-  if {![string match spare_*_flop_* [$inst getName]]} {
-    $inst setDoNotTouch 1
-  }
-  lappend ::eco_nets $net
   if {$old ne "NULL"} {
+    $iterm disconnect
     lappend ::eco_nets $old
   }
-  lappend ::eco_cells [$inst getName]
+  $iterm connect $net
+  lappend ::eco_nets $net
+  lappend ::eco_cells $inst
 }
 
 global_route -start_incremental
@@ -107,16 +106,19 @@ set nor_out [odb::dbNet_create $block u_core.u_regs.rx_hold_start_n]
 set new_d [odb::dbNet_create $block u_core.u_regs.rx_hold_d]
 rewire $nor A $old_d
 rewire $nor B $start
-[$nor findITerm Y] connect $nor_out
+rewire $nor Y $nor_out
 rewire $inv A $nor_out
-[$inv findITerm Y] connect $new_d
+rewire $inv Y $new_d
 [$hold_reg findITerm D] disconnect
 [$hold_reg findITerm D] connect $new_d
-lappend eco_nets $new_d
 foreach inst [list $nor $inv] {
   lassign [centre $inst] x y
   puts [format "eco: %s %s at %.2f %.2f" [$inst getName] [[$inst getMaster] getName] \
     [$block dbuToMicrons $x] [$block dbuToMicrons $y]]
+}
+
+foreach inst [lsort -unique $eco_cells] {
+  $inst setDoNotTouch 1
 }
 
 # changed nets routed again, and nothing else
@@ -126,7 +128,7 @@ foreach net $touched {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "eco: [llength [lsort -unique $eco_cells]] spare cells used, [llength $touched] nets routed again: [lmap net $touched {$net getName}]"
+puts "eco: [llength [lsort -unique $eco_cells]] spare cells used ([lmap inst [lsort -unique $eco_cells] {$inst getName}]), [llength $touched] nets routed again: [lmap net $touched {$net getName}]"
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/6_metal_eco_drc.rpt -droute_end_iter 64 -verbose 1
 global_connect

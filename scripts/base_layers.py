@@ -33,21 +33,30 @@ def layer_set(layout):
 base_layout, changed_layout = layouts
 all_layers = sorted(layer_set(base_layout) | layer_set(changed_layout))
 
+# flat in tiles, in threads, with the two layouts as separate inputs
+threads = int(globals().get("threads", "4"))
+
 base_changes = []
 metal_changes = []
 print(f"base layers: {base_path} against {changed_path}")
 for number, datatype in all_layers:
-    regions = []
-    for layout in layouts:
+    processor = pya.TilingProcessor()
+    for name, layout in zip(("base", "changed"), layouts):
         index = layout.find_layer(number, datatype)
         if index is None:
-            regions.append(pya.Region())
+            processor.input(name, pya.Region())
         else:
-            regions.append(pya.Region(layout.top_cell().begin_shapes_rec(index)))
-    difference = regions[0] ^ regions[1]
-    count = difference.count()
-    if count == 0:
+            processor.input(name, layout.top_cell().begin_shapes_rec(index))
+    difference = pya.Region()
+    processor.output("difference", difference)
+    processor.tile_size(250.0, 250.0)
+    processor.dbu = base_layout.dbu
+    processor.threads = threads
+    processor.queue("_output(difference, base ^ changed)")
+    processor.execute(f"layer {number}/{datatype}")
+    if difference.is_empty():
         continue
+    count = difference.count()
     area = difference.area() * base_layout.dbu * base_layout.dbu
     kind = "metal" if number in METAL_LAYERS else "base"
     print(f"  {number}/{datatype} {kind}: {count} shapes differ, {area:.2f} um2")
