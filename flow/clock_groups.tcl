@@ -1,5 +1,6 @@
 # Scan group of a register: the group of the clock root above its clock
-# pin, found through buffers, inverters and clock gates. -1 if none.
+# pin, found through buffers, inverters, clock gates and the test input of a
+# clock multiplexer. -1 if none.
 proc clock_group {inst} {
   set iterm [$inst findITerm CLK]
   for {set depth 0} {$iterm ne "NULL" && $depth < 64} {incr depth} {
@@ -27,6 +28,11 @@ proc clock_group {inst} {
     set iterm [$driver findITerm CLK]
     if {$iterm eq "NULL"} {
       set iterm [$driver findITerm A]
+    }
+    # a clock multiplexer of its own, as the res_clk phase register's: the
+    # test input is the clock it shifts on
+    if {$iterm eq "NULL"} {
+      set iterm [$driver findITerm A1]
     }
   }
   return -1
