@@ -37,3 +37,22 @@ ocala_fpr-v1_1,setup_slack_ns,0.626853
 ocala_fpr-v1_1,synth_cells,22980
 ocala_fpr-v1_1,timed_endpoints,58252
 ocala_fpr-v1_1,wire_length_um,2.91051e+06
+ocala_fpr-v2_0,bench_cycles,42049
+ocala_fpr-v2_0,bench_latency_cycles,22
+ocala_fpr-v2_0,bench_power_from_ns,10675
+ocala_fpr-v2_0,bench_power_to_ns,348703
+ocala_fpr-v2_0,bench_shot_cycles,1024
+ocala_fpr-v2_0,bench_stress_shot_cycles,1024
+ocala_fpr-v2_0,cell_area_um2,667247
+ocala_fpr-v2_0,core_area_um2,4.51909e+06
+ocala_fpr-v2_0,die_area_um2,8.09645e+06
+ocala_fpr-v2_0,excepted_endpoints,4828
+ocala_fpr-v2_0,exceptions,18
+ocala_fpr-v2_0,hold_slack_ns,0.117546
+ocala_fpr-v2_0,max_delays_ns,28.333
+ocala_fpr-v2_0,period_ns,8.333
+ocala_fpr-v2_0,power_mw,102.102
+ocala_fpr-v2_0,setup_slack_ns,1.19506
+ocala_fpr-v2_0,synth_cells,23005
+ocala_fpr-v2_0,timed_endpoints,58254
+ocala_fpr-v2_0,wire_length_um,2.53569e+06
