@@ -10,6 +10,7 @@ FIGURES = {
     "floorplan-check": r"^(FAIL|note|floorplan check)|^no layout",
     "port-timing": r"^(PORT (PASS|FAIL)|worst|duty)",
     "host-sim": r"^(HOST (PASS|FAIL|violations|worst)|ERROR)",
+    "spare-distance": r"^(spare cells|complete islands|distance largest|cells over|spare distance)",
 }
 
 
