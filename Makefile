@@ -34,7 +34,7 @@ ci:
 readme-picture: picture route-picture
 	convert $(BUILD)/place/ocala_fpr_cells.png -resize 480x -colors 64 runs/layout_placed.png
 	convert $(BUILD)/final/ocala_fpr.png -resize 480x -colors 64 runs/layout_routed.png
-	convert $(BUILD)/final/ocala_fpr_spares.png -resize 720x -colors 64 runs/layout_spares.png
+	convert $(BUILD)/final/ocala_fpr_spares.png -resize 960x -colors 16 runs/layout_spares.png
 
 # earlier releases
 # 1.0 and 1.1 come from the commit of the 1.1 release, whose sources and

@@ -19,7 +19,12 @@ foreach net [$block getNets] {
 }
 save_image -width 2400 $::env(LAYOUT_DIR)/ocala_fpr_cells.png
 
-# spare islands with the SRAMs and pads, every other cell dropped
+# spare islands with the SRAMs and pads, every other cell and wire dropped
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![string match spare_* [$inst getName]] && ![$master isBlock] && ![$master isPad]} {
