@@ -146,3 +146,40 @@ The 1.1 testbench, run on the 1.0 RTL, failed every one of its runs on the
 data's phase check (``result port changed ... 0.000 ns after the res_clk
 rising edge, expected 4.167``), and the ``host`` and ``spi,shot_count`` runs
 also on the ID.
+
+Release 2.0 checks
+------------------
+
+``make spare-distance`` (scripts/spare_distance.py) on 1.1's final DEF,
+rebuilt in V1, which has no spare cells::
+
+    logic cells: 31307
+    islands: 0
+    spare distance: FAIL (no complete spare island)
+
+On copies of that DEF with cells renamed into fake islands it failed on an
+island missing two roles, on a COMPONENTS section cut short or miscounted, on
+a missing LEF master and on a missing or garbled DEF, and passed once the limit was
+raised over the largest distance. On the 2.0 layouts it failed in L1, L5, L7
+and L8 (runs/layout_2_0.rst) and passed in L9.
+
+The floorplan check's revision pair item failed in L6 and L7, where
+legalization had put the open cell of each pair 4 to 25 um from its partner;
+its spare flop item passed on every 2.0 layout. The scan chain items of
+scripts/scan_chains.tcl and scripts/check_floorplan.tcl failed on L9 in W12
+(``chain 0 register 27 has no clock root``), which found the phase register's
+group missing behind the tree buffers of its own clock multiplexer. Both
+passed once the group was traced through the multiplexer's test input.
+
+``make metal-eco-layers`` (scripts/base_layers.py) compared 1.0's rebuilt GDS
+with 1.1's, which adds 11 cells, and failed::
+
+    1/0 base: 119 shapes differ, 113.82 um2
+    5/0 base: 109 shapes differ, 119.92 um2
+    6/0 base: 321 shapes differ, 8.22 um2
+    base layers: FAIL (5 base layers differ: 1/0 5/0 6/0 14/0 31/0)
+
+It passed on the trial fix against 2.0 in Y1 and Y2.
+
+``make release-hashes`` (scripts/release_hashes.py) fails on every rebuild so
+far, since each GDS file carries the dates of its writing (runs/release.rst).

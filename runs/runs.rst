@@ -376,9 +376,109 @@ The release run of 1.1 follows.
        scripts pass, the port and host checks of 1.1 too; hand-off read-back
        105 of 105 for each; BIST pass at both corners for each
 
+Release 2.0 follows. Its layout runs L1 to L9 are in layout_2_0.rst, with
+their spare distance figures.
+
+.. list-table:: Layout runs of release 2.0
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - cells
+     - area (um2)
+   * - L1
+     - before 42491b1
+     - detailed placement
+     - -0.672 (ideal clocks)
+     - -10.2
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - L3
+     - before 42491b1
+     - global route
+     - -0.59
+     - \-
+     - \-
+     - 3 edges
+     - \-
+     - \-
+     - \-
+   * - L4
+     - 42491b1 before the ECO hold change
+     - routed, GDS
+     - +1.367 (flow)
+     - 0
+     - +0.047 (flow, fast)
+     - 0
+     - 0
+     - 23,005
+     - \-
+   * - L9
+     - d05943a
+     - routed, GDS with seal ring and fill
+     - +1.195 (every mode, extracted, W12)
+     - 0
+     - +0.118 (every mode, fast, W12)
+     - 0
+     - 0
+     - 23,005
+     - 667,247 (routed)
+
+.. list-table:: Release 2.0 closure runs
+   :header-rows: 1
+
+   * - run
+     - commit, layout
+     - what
+     - result
+   * - V1
+     - 0be18ab in a work tree
+     - 1.0 and 1.1 rebuilt on 4 threads, reference hashes
+     - DEF equal to a build in the main checkout on 8 threads; GDS equal but
+       for its header dates
+   * - X3
+     - d05943a before the last fixes, L7
+     - sign-off's timing, frozen and structure checks with ``--only``
+     - pass; setup +1.241 ns, hold +0.076 ns (shift, fast, sensor lanes)
+   * - X4
+     - L8
+     - the same and placement, routing, antenna
+     - pass; setup +1.222 ns, hold +0.105 ns (func, fast)
+   * - Y1
+     - 61ae635, L5
+     - trial metal fix, base-layer comparison, sign-off's checks with
+       ``--only``
+     - layers pass; every check passes but slack, whose miss lies in L5
+   * - W12
+     - 3f4236b with 6544b32's scan group fix for the own checks, L9
+     - ``make signoff`` with ``--record``
+     - SIGNOFF PASS, 30 passed, 19 figures written; own scripts pass after
+       the scan group fix; the summary script stopped on the new check
+   * - Y2
+     - 3f4236b, L9
+     - trial metal fix, base-layer comparison, sign-off's checks with
+       ``--only``
+     - every check passes (18); 2 spare cells, 7 nets; only Metal2 to
+       Metal5 and Via1 to Via4 differ
+   * - V2
+     - 29303d7 in W13's copy
+     - ``make release-hashes``
+     - DEF and GDS streams equal to V1; GDS files differ in their dates
+
 Records of the runs that decided something: placement.rst (P1 to P6),
 route.rst (F1), signoff.rst (W1 to W11, the whole sign-off runs and the
 layouts F2 to F6), review.rst (R1, R2), shot_count.rst (R3), mutants.rst (M1
 to M4), drc_full.rst (D1, D2), hold.rst (T1, T2), handoff.rst (H1, H2),
 bist_netlist.rst (G1, G2), ir.rst (I1), eco.rst (E1, E2, X1), scan_capture.rst
-(K1, K2) and checks.rst (the project's own checks seen to fail).
+(K1, K2), checks.rst (the project's own checks seen to fail),
+layout_2_0.rst (L1 to L9, X3, X4), metal_eco.rst (Y1, Y2) and release.rst
+(V1, V2).

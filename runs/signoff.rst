@@ -387,3 +387,56 @@ matches the layout by its own path (aae0a3d), and ``make handoff RELEASE=1.1
 HANDOFF_RUN=W11`` was run again in the same copy, on the same layout. It read back 105 of 105,
 and 1.1's BIST passed at the slow and fast corners with SDF and flagged the
 planted fault in state_b_lo alone. That hand-off took 13 minutes.
+
+Record run W12 (release 2.0)
+----------------------------
+
+W12 ran ``make signoff`` with ``--record`` on layout L9 in a build folder of
+the working copy (commit 3f4236b), for 2.0's first rows in runs/signoff.csv.
+Sign-off passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS ocala_fpr-v2_0: 30 passed; not applicable: rebuilt, levels,
+         faults, record
+   figures: synth_cells=23005 die_area_um2=8.0964e+06 core_area_um2=4.5191e+06
+         cell_area_um2=6.6725e+05 wire_length_um=2.5357e+06 power_mw=102.1
+         setup_slack_ns=1.1951 hold_slack_ns=0.11755
+
+.. list-table:: Worst slack of W12 by mode (ns)
+   :header-rows: 1
+
+   * - mode
+     - setup, slow
+     - hold, slow
+     - hold, fast
+   * - func, bist
+     - +1.195
+     - +0.254
+     - +0.118 (``ring_b2.rdata[40]`` into a slice register)
+   * - shift, capture
+     - +3.516
+     - +0.361
+     - +0.118 (the same path)
+
+The frozen check found the ports, pins, pin order and outline of 1.0's
+rebuilt final DEF unchanged, and sign-off's IR check gave 0.451% on VDD and
+0.271% on VSS at 102.1 mW. Two of the own scripts failed at first, the scan
+shift simulation and the floorplan check, both on ``chain 0 register 27 has
+no clock root``: after the clock tree the phase register hangs on tree
+buffers behind its own clock multiplexer, which the group tracing did not
+pass (6544b32). Run again on the same layout with that fix, every own script
+passed, and the summary script then stopped on the spare distance check's
+lines, which it had no pattern for (8b58e12). Its summary, run by hand::
+
+   scan-sim: pass, chains of 781 and 782 registers, 640 unknown captures
+   reset-sim: pass, ID 0f20
+   ir-drop: pass, VDD 6.01 mV (0.50%), VSS 3.66 mV (0.30%) at 1.25 x 81.3 mW
+   hold-buffers: pass, 1924 hold buffers, 2.72%
+   floorplan-check: pass, utilization 53.67% placed (53.01% without spares)
+   spare-distance: pass, largest 185.88 um
+   port-timing: pass, setup +2.562 ns slow, hold +1.206 ns slow, +1.536 ns fast
+   host-sim: pass, 0 violations at both corners
+   signoff summary: PASS
+
+Sign-off took 48 minutes, most of it the DRC and LVS decks.

@@ -1,0 +1,38 @@
+Rebuilds of releases 1.0 and 1.1
+================================
+
+From release 2.0 the main sources hold 2.0, and 1.0 and 1.1 are built from
+the commit that released 1.1 (0be18ab), in a git work tree under
+build/releases/tree. Its own make includes build 1.0 from synthesis and 1.1
+as its ECO on 1.0's routed database. The hand-off manifests of W10 and W11
+were not kept (their build folder was on an earlier machine), so the
+reference hashes in runs/release_hashes.csv come from run V1, the first
+rebuild in such a work tree, on 4 threads.
+
+V1 also matched a build of 0be18ab in the main checkout on 8 threads: the DEF
+files of both releases were equal. The GDS files were not, because the
+layout writer stamps the time of writing into the GDS library and structure
+headers. scripts/release_hashes.py therefore hashes each GDS twice, as a
+file and as a stream with those dates zeroed, and lists a file that differs
+only in its dates as a miss rather than a pass.
+
+V2 is the rebuild in the release run's copy (W13), on 8 threads:
+
+.. code-block:: text
+
+   release  file           hash of  result
+   1.0      ocala_fpr.def  file     equal 779e4e28ed39170e
+   1.0      ocala_fpr.gds  file     differs 4c3536488d66dad5
+   1.0      ocala_fpr.gds  content  equal 5a05ff0baf8b105b
+   1.1      ocala_fpr.def  file     equal 38cae259dc814006
+   1.1      ocala_fpr.gds  file     differs d605d7bda0cac9bb
+   1.1      ocala_fpr.gds  content  equal e9a97238c8e9a18c
+   release hashes: FAIL (0 content differences, 2 GDS files with other dates)
+
+Both DEF files and both GDS streams are equal to V1's, and the two GDS files
+differ in their header dates alone. The target fails on that, as it should,
+and the miss stays listed.
+
+2.0 itself rebuilt the same way: the final DEF of W13's copy equals that of
+layout L9 (sha256 026c4ca364d3033a...), which run W12 signed off with
+``--record``, so W12's record rows hold for W13.
