@@ -318,12 +318,13 @@ name hazards that the scripts handle as described in the fix column.
        It sees only the 40 ns scan period and could put a buffer on the
        window loop.
      - serious
-     - In the shift view every scan flop's D pin is a hold false path, so
-       only scan data inputs are repaired. The view's clocks are exclusive of
-       the functional clocks, and both exceptions are removed again before the
+     - In the shift view every D pin with under 1 ns of functional setup
+       slack is a hold false path, so no buffer lands on a path that is short
+       of time in functional use. The view's clocks are exclusive of the
+       functional clocks, and both exceptions are removed again before the
        flow writes its constraints.
-     - the clock-tree stage's log (93 buffers on scan data inputs); sign-off's
-       setup slack in func and bist
+     - the clock-tree stage's log (78 buffers in run L9); sign-off's setup
+       slack in func and bist
    * - Q2
      - A 0.2 ns margin would pad most of the 6,300 scan links, up to
        45,700 um2 of buffers.
@@ -362,8 +363,10 @@ name hazards that the scripts handle as described in the fix column.
      - minor
      - The site is the island's centre, distances run between cell centres,
        and a cell takes the smallest, over complete islands, of the largest
-       distance to the island's 14 cells. The cover radius is 180 um, which
-       leaves 20 um for the island's half-extent and legalization.
+       distance to the island's 14 cells. The cover radius is 170 um, which
+       leaves 30 um for the island's half-extent and legalization, and a
+       second pass after the clock tree covers what legalization left over
+       190 um.
      - the spare distance check
    * - Q7
      - A fix that joins a spare flop to a clock leaf, reset or scan enable net
@@ -395,9 +398,9 @@ name hazards that the scripts handle as described in the fix column.
      - The spare flops have no clock, so a timing check that fails on an
        unclocked register or unconstrained endpoint would fail on them.
      - minor
-     - Open until sign-off's timing checks have read the islands. The early
-       run on the placed layout and the whole run report it.
-     - sign-off's early run in CI; the constrained check
+     - None needed. The tie cells make the flops' pins constant, and sign-off's
+       structure and constrained checks pass with the islands in (run X3).
+     - sign-off's early run in CI; the structure and constrained checks
    * - Q11
      - The procedure compared only the database's cells, while the GDS is
        made again with its Activ and GatPoly fill.

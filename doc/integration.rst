@@ -8,7 +8,8 @@ it. Ports and registers are defined in the Ocala-FPR interface, and the
 behaviour behind them in the Ocala-FPR specification. The pad order with bond
 pad positions is in the Ocala-FPR pinout. Figures name the run that made them
 (runs/runs.rst). Release 1.0 is signed off on the layout of run F6 (sign-off run
-W9).
+W10), release 1.1 on the ECO layout E2 (W11) and release 2.0 on the layout of
+run L9 (W13).
 
 Supplies and pads
 -----------------
@@ -362,6 +363,56 @@ share with the ``res_clk`` pad (runs H1 and H2). The eight paths from ``sen_d0[k
 to the first register of each scan chain read optimistic in the models. They
 carry nothing while ``scan_en`` is low.
 
+Release 2.0
+-----------
+
+Release 2.0 fits the same package and board as 1.0 and 1.1: the die, core,
+pads, pad positions and pin order are 1.0's, and the result port keeps 1.1's
+clocking, with ``res_clk`` a quarter period ahead of the data. The module
+designer needs no change. The chip is laid out again from synthesis, so the
+port's timing is the new layout's (``make port-timing`` with sign-off's
+parasitics, run W13, in the layout tool's timer):
+
+.. list-table:: Result port of release 2.0 at the pads
+   :header-rows: 1
+
+   * - corner
+     - earliest change (ns)
+     - latest change (ns)
+     - setup slack over 7.5 ns (ns)
+     - hold slack over 2.0 ns (ns)
+   * - slow (1.08 V, 125 C)
+     - 3.21
+     - 6.60
+     - +2.56
+     - +1.21
+   * - fast (1.32 V, -40 C)
+     - 3.54
+     - 5.31
+     - +3.86
+     - +1.54
+
+The data changes at least 3.2 ns after the capturing ``res_clk`` edge, so
+the host has 1.2 ns more than the 2.0 ns it needs for its hold time and the
+board's skew, and at least 10.0 ns of setup. At the ends of the 45% to 55%
+duty cycle of ``clk`` the setup slack is +2.15 ns and the hold slack +0.79 ns,
+both at the slow corner.
+
+``ID`` reads 0x0F20. Its low four bits are the metal revision, which a
+metal-only fix moves on (the Ocala-FPR interface, Registers), so software
+should compare only bits 15 to 4 to tell the base. The first metal revision
+of 2.0 would read 0x0F21.
+
+For the test engineer, the chains keep their length (781 and 782
+registers), scan-in and scan-out pads, clock groups and the mask of the 640
+SRAM read data registers. The order of the registers in each chain is new,
+so the tester's chain map and mask are made from 2.0's ``make scan-chains``.
+The 242 spare flops are outside the chains, held in reset with their clock
+tied low, and the spare gates and their tie cells have no effect in any
+mode. A metal fix that uses a spare flop puts it into a chain of its own
+clock group, which lengthens that chain by one register. The fast-corner hold
+margin in shift and capture is +0.118 ns (1.0 and 1.1: +0.041 to +0.043 ns).
+
 Known limits
 ------------
 
@@ -370,9 +421,9 @@ Known limits
 - The result port has no back-pressure. The 32-entry result FIFO loses no
   result up to a sensor clock of 60 MHz with every pixel hitting (the bench's
   stress run).
-- The hold margin at the fast corner is +0.043 ns in shift and capture, set by
-  the skew inside scan group 2 between core root 2 and the result clock tree
-  (run T2).
+- In releases 1.0 and 1.1 the hold margin at the fast corner is +0.041 to
+  +0.043 ns in shift and capture, set by the skew inside scan group 2 between
+  core root 2 and the result clock tree (run T2). Release 2.0 has +0.118 ns.
 - Two mutants survive, both acting only in test mode (runs/mutants.rst).
 - Sign-off's rtl check proves all but the censor's window width, which it
   checks on random cycles.

@@ -601,14 +601,18 @@ scan stitch, and before legalization. It covers the placed logic cells and
 every free 10 um bin of the rows greedily, from candidate sites on a 20 um
 grid that keep 25 um clear of every SRAM. The free bins count because the
 clock tree, hold and repair buffers come later and may stand anywhere in the
-rows. A site serves a bin if the bin lies within 180 um (Manhattan) of it and
+rows. A site serves a bin if the bin lies within 170 um (Manhattan) of it and
 the rectangle between them does not overlap an SRAM, so a fix never has to
 cross an SRAM strip, where Metal1 to Metal4 are blocked. The island is centred
-on its site in three rows about 23 um wide, which leaves the other 20 um of
+on its site in three rows about 23 um wide, which leaves the other 30 um of
 the 200 um rule for its half-extent and for legalization. An island that falls
 in a slice channel joins that channel's fence, since the placement repair's
-fence sorting adds every cell that is not the RTL's to the fence it stands in.
-The count follows from the rule (103 islands in run L2) and is not chosen.
+fence sorting adds every cell that is not the RTL's to the fence it stands in,
+and one sited in the register file's guide region joins that region's group.
+Legalization can still spread an island where the rows are full, so a second
+pass after the clock tree reads the islands where they stand and adds islands
+for any cell or free bin that no complete island serves within 190 um. The
+count follows from the rule (121 islands in run L9) and is not chosen.
 
 The spare distance check reads the final DEF. For every logic cell of the
 core it takes, over the complete islands whose rectangle to the cell overlaps
@@ -624,7 +628,8 @@ tie cells (sg13g2_tiehi and sg13g2_tielo) placed side by side in the register
 file, and the bit's net is joined to one of them. The other cell of the pair
 has its output open. Tie repair, which gives every load its own tie cell,
 leaves both cells of each pair in place. The upper twelve bits are the base
-identifier 0x0F2, set by the RTL, so release 2.0 reads 0x0F20. A metal
+identifier 0x0F2, set by the RTL, so release 2.0 reads 0x0F20. The
+placement puts each pair on one row, abutting, and holds it there. A metal
 revision moves the net of each changed bit from one cell of its pair to the
 other, which changes Metal1 to Metal3 and their vias within a few micrometres.
 
@@ -638,10 +643,13 @@ only the pad, and sign-off derates the two trees apart by about 0.1 ns. The
 flow's hold repair timed the functional constraints only, where the two trees
 are clocked from one source and never see this skew. Release 2.0 repairs hold
 a second time after the clock tree, with the four scan clocks and
-``scan_en`` high, to a margin of 0.12 ns. In that view the D pins of the scan
-flops are hold false paths and the scan clocks are exclusive of the
-functional clocks, so only scan data inputs are padded and the buffers stay
-off functional paths. The functional hold margin of 1.0 (+0.068 ns, at the
+``scan_en`` high, to a margin of 0.12 ns. In that view the scan clocks are
+exclusive of the functional clocks, and every D pin with under 1 ns of
+functional setup slack is a hold false path, so that no buffer lands on a
+path that is short of time in functional use. The other D pins are repaired
+with the scan data inputs, since a path from the sensor lanes' falling-edge
+tree to their rising-edge tree has half a cycle in functional use but comes
+on one edge in test mode. The functional hold margin of 1.0 (+0.068 ns, at the
 state SRAMs' data pins) is raised as well: the ECO stage on the routed
 database repairs hold to 0.12 ns on the extracted wires. The target is
 +0.10 ns in every mode at both corners.
