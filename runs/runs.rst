@@ -474,6 +474,22 @@ their spare distance figures.
      - ``make release-hashes``
      - DEF and GDS streams equal to V1; GDS files differ in their dates
 
+The release run of 2.0 follows.
+
+.. list-table:: Release 2.0
+   :header-rows: 1
+
+   * - run
+     - commit, layout
+     - what
+     - result
+   * - W13
+     - 8b58e12, L9 rebuilt in the copy
+     - release: ``make signoff`` under the release bars from a fresh copy,
+       then ``make handoff``
+     - SIGNOFF PASS, 30 passed, record 21 of 21; own scripts pass; hand-off
+       read-back 105 of 105; BIST pass at both corners, fault found
+
 Records of the runs that decided something: placement.rst (P1 to P6),
 route.rst (F1), signoff.rst (W1 to W11, the whole sign-off runs and the
 layouts F2 to F6), review.rst (R1, R2), shot_count.rst (R3), mutants.rst (M1

@@ -440,3 +440,36 @@ lines, which it had no pattern for (8b58e12). Its summary, run by hand::
    signoff summary: PASS
 
 Sign-off took 48 minutes, most of it the DRC and LVS decks.
+
+Release run W13 (release 2.0)
+-----------------------------
+
+W13 ran in a fresh copy of the repository. Its layout was built there by
+make while the last commits came in (the stages from global placement were
+made again after 6544b32), and its final DEF equals L9's (sha256
+026c4ca364d3033a...). At the release commit 8b58e12, ``make signoff
+SIGNOFF_FLAGS=--release`` then signed off 2.0 and ran the own scripts:
+
+.. code-block:: text
+
+   SIGNOFF PASS ocala_fpr-v2_0: 30 passed; not applicable: lock, rebuilt,
+         levels, faults
+   PASS  record       21 of 21 items passed
+   figures: synth_cells=23005 die_area_um2=8.0964e+06 power_mw=102.1
+         setup_slack_ns=1.1951 hold_slack_ns=0.11755
+   signoff summary: PASS
+
+The lock is not applicable in a copy outside the working folder, and
+``signoff lock`` passes in the checkout. The own scripts gave W12's figures:
+chains of 781 and 782 registers, ID 0f20 after reset, VDD 6.01 mV (0.50%) and
+VSS 3.66 mV (0.30%) at 1.25 x 81.3 mW, 1,924 hold buffers (2.72%), 53.67%
+utilization placed, the largest spare distance 185.88 um, port setup
++2.562 ns and hold +1.206 ns at the slow corner, and no host violation. The
+sign-off and own scripts took 51 minutes. ``make release-hashes`` in the same
+copy is run V2 (runs/release.rst).
+
+``make handoff HANDOFF_RUN=W13`` then read back 105 of 105 items, and BIST
+passed at the slow and fast corners with SDF and flagged the planted fault
+in state_b_lo alone. It took 8 minutes. The manifest gives the GDS's sha256
+as a9e1b874e3768f0a... and the LEF's as d7e178fa11c57eb7..., for a later
+rebuild to be compared with.

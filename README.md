@@ -33,11 +33,13 @@ of every logic cell of the core, none across an SRAM (doc/spec.rst, Spare
 cells and metal revisions). A trial metal-only fix on the routed database
 moves the revision to 1 and changes one register's logic with two spare
 gates, and changes only Metal2 to Metal5 and their vias (runs/metal_eco.rst).
-Release 2.0 is signed off by run W13, a whole `make signoff
-SIGNOFF_FLAGS=--release` from a fresh copy of commit 29303d7 (into which the
-summary script's fix 8b58e12 was pulled before its last step), which gave
-`SIGNOFF PASS ocala_fpr-v2_0: 30 passed` with the project's own scripts
-passing, then `make handoff`. The record rows come from run W12, the same
+Release 2.0 is signed off by run W13 in a fresh copy of the repository, at
+the release commit 8b58e12: `make signoff SIGNOFF_FLAGS=--release` gave
+`SIGNOFF PASS ocala_fpr-v2_0: 30 passed` (record 21 of 21) with the
+project's own scripts passing, and `make handoff` followed. The copy's layout
+was built there by make while the last commits before 8b58e12 came in (the
+stages from global placement were made again after 6544b32), and its final
+DEF equals that of layout L9. The record rows come from run W12, the same
 layout signed off with `--record`. The records of the release run are in the
 commit that follows it.
 
