@@ -41,7 +41,7 @@ was built there by make while the last commits before 8b58e12 came in (the
 stages from global placement were made again after 6544b32), and its final
 DEF equals that of layout L9. The record rows come from run W12, the same
 layout signed off with `--record`. The records of the release run are in the
-commit that follows it.
+commits that follow it.
 
 **Release 1.1.** The result port is centred on `res_clk`: `res_clk`
 rises a quarter of its period (4.167 ns) ahead of the result data, from a
