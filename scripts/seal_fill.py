@@ -128,7 +128,10 @@ for number in (126, 134):
     fill("ocala_fill_tm%d" % number, (9.0, 9.0), [((number, 22), (1.5, 1.5, 7.5, 7.5))],
          inside - keepout)
 
+# zero dates in the library and structure headers, so that a rebuild writes
+# the same file
 options = pya.SaveLayoutOptions()
 options.write_context_info = False
+options.gds2_write_timestamps = False
 layout.write(output, options)
 print("fill done in %.0f s" % (time.time() - started))
