@@ -70,6 +70,9 @@ export HOLD_SLACK_MARGIN = 0.1
 # Scan data inputs are repaired in the shift view to the 0.1 ns that the
 # specification asks of every mode, with 20 ps for extraction.
 export SHIFT_HOLD_MARGIN = 0.12
+# cells of the RTL that timing repair moves out of their slice fence leave it
+# (flow/fences.tcl); off in release 2.0, whose layout make rebuilds
+export FENCE_FOLLOWS_REPAIR ?= 0
 
 # routing
 export MIN_ROUTING_LAYER = Metal2

@@ -15,14 +15,17 @@ foreach region [$block getRegions] {
 # that repair rebuilds after placement take their load's name, and are sorted
 # like added cells: left out, those under an SRAM's pins were pushed out of
 # the fence into the corridor and overflowed it with their nets.
+# Timing repair also moves a few cells of the RTL out of their fences towards
+# their loads. With FENCE_FOLLOWS_REPAIR set they are sorted like added
+# cells. Without it legalizing puts them back, once 1.6 mm across the die,
+# and the paths that repair had passed miss by up to 7 ns (run L10). Release
+# 2.0 was laid out without it.
 proc sort_fences {fences} {
   set moved 0
+  set outside 0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     if {![$master isCore]} {
-      continue
-    }
-    if {[string match "u_core.*" [$inst getName]] && ![string match sg13g2_tie* [$master getName]]} {
       continue
     }
     lassign [$inst getLocation] x y
@@ -37,6 +40,15 @@ proc sort_fences {fences} {
     if {$group eq $here} {
       continue
     }
+    if {[string match "u_core.*" [$inst getName]] && ![string match sg13g2_tie* [$master getName]]} {
+      if {$group eq "NULL" || [[$group getRegion] getRegionType] ne "EXCLUSIVE"} {
+        continue
+      }
+      incr outside
+      if {!$::env(FENCE_FOLLOWS_REPAIR)} {
+        continue
+      }
+    }
     # a spare island in the register file's guide region keeps its group
     if {$group ne "NULL" && [[$group getRegion] getRegionType] eq "INCLUSIVE"} {
       continue
@@ -49,5 +61,5 @@ proc sort_fences {fences} {
     }
     incr moved
   }
-  puts "fences: $moved added cells sorted"
+  puts "fences: $moved added cells sorted, $outside cells of the RTL outside their fence"
 }
