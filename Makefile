@@ -25,6 +25,8 @@ include tools/handoff.mk
 include tools/eco.mk
 include tools/port_timing.mk
 include tools/host_sim.mk
+include tools/reset_network.mk
+include tools/power_breakdown.mk
 
 # continuous integration, as the README's test command runs it
 ci:
