@@ -9,7 +9,7 @@ behaviour behind them in the Ocala-FPR specification. The pad order with bond
 pad positions is in the Ocala-FPR pinout. Figures name the run that made them
 (runs/runs.rst). Release 1.0 is signed off on the layout of run F6 (sign-off run
 W10), release 1.1 on the ECO layout E2 (W11) and release 2.0 on the layout of
-run L9 (W13).
+run L9 (W13, and W14 with the lock compared).
 
 Supplies and pads
 -----------------
@@ -312,6 +312,65 @@ I1). The pad ring's supply bar adds about 0.3 mV between a west or east VDD
 pad and its ring links, and 0.07 mV for VSS. The drop figures are for the
 chip alone. In a module the board's and the bond
 wires' drops add to them.
+
+Release 2.0 draws 102.1 mW at the functional peak in sign-off's power check
+(W13, typical corner, 1.2 V and 25 C, with the workload's activity and the
+extracted parasitics, glitch power left out). The table splits it by group
+(run Q1). The registers' clock pin power is their Liberty input power on CLK
+at the annotated clock rate, separated from the rest of their internal power
+by a second power run.
+
+.. list-table:: Power of release 2.0 by group at the functional peak, run Q1 on W13
+   :header-rows: 1
+
+   * - group
+     - power (mW)
+     - share
+   * - ring SRAMs (eight 512 x 64)
+     - 36.84
+     - 36.1%
+   * - state SRAMs (four 512 x 32)
+     - 16.34
+     - 16.0%
+   * - clock tree buffers and inverters
+     - 9.10
+     - 8.9%
+   * - clock multiplexers and dividers
+     - 0.07
+     - 0.1%
+   * - clock gates
+     - 0.23
+     - 0.2%
+   * - register clock pins
+     - 15.83
+     - 15.5%
+   * - registers, other than the clock pin
+     - 6.37
+     - 6.2%
+   * - combinational logic, with 3.58 mW in repair buffers and 0.28 mW in
+       hold buffers
+     - 5.78
+     - 5.7%
+   * - spare and tie cells
+     - 0.0005
+     - 0.0%
+   * - pads, nearly all from IOVDD
+     - 11.55
+     - 11.3%
+   * - total
+     - 102.10
+     - 100%
+
+The core supply carries 90.56 mW (75.5 mA at 1.2 V) and the pad supply the
+pads' 11.55 mW, of which 7.20 mW charges the 8 pF board loads. 2,584 of the
+6,253 functional registers (41.3%) are clocked through one of the 121 clock
+gates. The power check weighs the ring banks' read and write enables as if
+they were independent, while a bank's read enable is the inverse of its write
+enable, so the ring SRAM figure is about 5.0 mW low. Supplies should be sized
+for 95.6 mW (79.6 mA) on the core at this workload. The IR drop figures above
+come from the project's own power run, which gives 81.3 mW for the core of
+2.0 (W13). At 1.25 times 95.6 mW the VDD drop would scale to about 0.59%,
+still under the 2% limit.
 
 Hand-off views
 --------------

@@ -183,3 +183,19 @@ It passed on the trial fix against 2.0 in Y1 and Y2.
 
 ``make release-hashes`` (scripts/release_hashes.py) fails on every rebuild so
 far, since each GDS file carries the dates of its writing (runs/release.rst).
+
+``make reset-network`` (scripts/reset_network.tcl) ended with ``RESET FAIL``
+and a failing target on a session given a SPEF path that did not exist
+(``cannot read the parasitics``) and on the mode ``shift``, which it does not
+measure (``mode shift is neither func nor capture``). It ran to ``RESET DONE``
+in all four sessions on W13's layout (run N1).
+
+scripts/power_breakdown.py failed on a copy of W13's power table with one
+cell of an unknown type appended::
+
+   FAIL  power breakdown: 1 rows in no group:
+     u_core.u_regs.extra_cell (sg13g2_foo_1)
+
+It also failed on a copy with a known 1 mW cell appended (``rows sum to
+103.102 mW, report.json gives 102.102 mW``) and on a missing input file, and
+passed on W13's table (run Q1).
