@@ -1,5 +1,5 @@
-DRC with the kit's whole deck, D1 and D2
-========================================
+DRC with the kit's whole deck, D1 to D4
+=======================================
 
 Sign-off's drc check leaves the kit's extra rules out of a release of over
 10,000 cells, so every earlier DRC of this die, W6 and the release run W7
@@ -89,3 +89,73 @@ records and hashes the rest.
 Not checked: the inside of the kit's black boxes (SRAMs, pads, pad fillers,
 corners, bond pads), which sign-off reads as boxes. The stricter antenna deck
 that sign-off's notes describe was not run.
+
+D3 and D4, release 2.0 and its trial metal fix
+-----------------------------------------------
+
+Release 2.0 is a new base layer set, so its final GDS saw the whole deck
+before fabrication. D3 ran ``make drc-full`` in the copy of the release run
+W13 (commit 8b58e12) on its final GDS, whose DEF equals that of layout L9 and
+whose stream equals that of W14's GDS with the dates zeroed
+(runs/release.rst, V3). D4 ran the same target on the GDS of the trial metal
+fix Y2 (``make metal-eco``, runs/metal_eco.rst), placed under build/eco/final
+of the same copy (``make drc-full SIGNOFF_STAGE=eco/final``). The two ran side
+by side, beside the release run W14 and other work, so their times are longer
+than D2's.
+
+.. code-block:: text
+
+   D3  PASS  drc          3 of 3 items passed, 4709 s
+         gds/wires  0 shapes of the database are missing from the GDS
+         gds/cells  0 cells differ between the GDS and the database
+         deck       ran 863 KLayout rules, density
+   D4  PASS  drc          3 of 3 items passed, 4862 s
+   both: not counted: 900 markers inside black boxes, where a bond pad meets
+         its I/O cell (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1,
+         Pad.fR_TM2)
+
+.. list-table:: Markers and times of D3 and D4
+   :header-rows: 1
+
+   * - deck part
+     - D3 (2.0, L9)
+     - D4 (trial fix, Y2)
+     - time (min), D3 and D4, from the logs' file times
+   * - main deck, back end
+     - 0 counted; 900 Pad.fR inside the kit's pads (535 Pad.fR_M2, 97
+       Pad.fR_TM2, 67 each of M3, M4, M5 and TM1), not counted
+     - the same
+     - 10.0 and 10.4
+   * - front end
+     - 0
+     - 0
+     - 5.8 and 5.9
+   * - wells
+     - 0
+     - 0
+     - 5.6 and 5.7
+   * - density
+     - 0
+     - 0
+     - 23.4 and 22.9
+   * - extra, part 0 (seal ring, implants, wells, devices, pads and more)
+     - 0
+     - 0
+     - 70.3 and 72.9
+   * - extra, parts 1 to 4 (latch-up)
+     - 0
+     - 0
+     - 8.9, 11.9, 13.1, 28.0; 9.2, 12.1, 12.8, 27.9
+   * - extra, part 5 (metal and via rules beyond the main deck, fill, slots)
+     - 0
+     - 0
+     - 11.3 and 10.6
+   * - whole run, wall clock
+     - 78 min 33 s, 4.3 GB
+     - 81 min 7 s, 4.3 GB
+     -
+
+Both layouts pass the whole deck with no counted marker, so release 2.0
+needs no layout change for DRC, and the trial metal fix keeps the deck clean.
+The 900 Pad.fR markers lie inside the kit's pad cells, where each bond pad
+meets its I/O cell, as in D1 and D2.

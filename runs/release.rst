@@ -36,3 +36,26 @@ and the miss stays listed.
 2.0 itself rebuilt the same way: the final DEF of W13's copy equals that of
 layout L9 (sha256 026c4ca364d3033a...), which run W12 signed off with
 ``--record``, so W12's record rows hold for W13.
+
+Rebuild of 2.0 with fixed dates, V3
+-----------------------------------
+
+From 649a9ae the GDS with seal ring and fill is written with zero dates in
+its library and structure headers. The release run W14 built 2.0 at
+6e634b3 in a fresh copy beside the working checkout, on 8 threads, and V3
+built it again from synthesis in another fresh copy of the same commit, on 4
+threads (``make gds``):
+
+.. code-block:: text
+
+   file                 W14 (8 threads)    V3 (4 threads)     W13
+   ocala_fpr.def        026c4ca364d3033a   026c4ca364d3033a   026c4ca364d3033a
+   ocala_fpr.gds file   32f77790bafebfe5   32f77790bafebfe5   a9e1b874e3768f0a
+   ocala_fpr.gds dates  zero               zero               time of writing
+   GDS content          32f77790bafebfe5   32f77790bafebfe5   32f77790bafebfe5
+
+V3's GDS file equals W14's, and equals the hash that W14's hand-off manifest
+gives for gds/ocala_fpr.gds (32f77790bafebfe5...). W13's GDS holds the same stream
+with the dates of its writing, so its file hash (a9e1b874e3768f0a) can not be
+made again. That miss stays listed, as do those of 1.0 and 1.1, whose
+commit writes the dates.

@@ -432,6 +432,16 @@ their spare distance figures.
      - 0
      - 23,005
      - 667,247 (routed)
+   * - L10
+     - 3fb74ea with 20ea064's fence setting on, a trial
+     - routed, sign-off's slack group
+     - +1.220 (func, slow, extracted, sign-off)
+     - 0
+     - +0.101 (func and bist, fast, sign-off)
+     - 0
+     - 0
+     - 23,005
+     - \-
 
 .. list-table:: Release 2.0 closure runs
    :header-rows: 1
@@ -473,6 +483,29 @@ their spare distance figures.
      - 29303d7 in W13's copy
      - ``make release-hashes``
      - DEF and GDS streams equal to V1; GDS files differ in their dates
+   * - D3
+     - 8b58e12, W13's layout (L9)
+     - ``make drc-full``: the kit's whole deck
+     - PASS, 0 markers counted, 900 Pad.fR inside the kit's pads; 79 min
+   * - D4
+     - 8b58e12, the trial fix Y2
+     - ``make drc-full SIGNOFF_STAGE=eco/final``
+     - PASS, 0 markers counted, 900 Pad.fR inside the kit's pads; 81 min
+   * - N1
+     - working tree at 6e634b3, W13's layout
+     - ``make reset-network``: core reset at the slow and fast corners, func
+       and capture
+     - 769 pins, 207 buffers; spread 5.137 ns (slow), 31 levels; recovery
+       +1.605 ns, removal +0.762 ns (slow), +0.278 ns (fast)
+   * - Q1
+     - working tree at 6e634b3, W13's sign-off
+     - ``make power-breakdown``: the workload power by group
+     - 102.10 mW; SRAMs 53.18, clock network 25.22, registers 6.37, logic
+       5.78, pads 11.55; 41.3% of registers gated
+   * - V3
+     - 6e634b3 in a fresh copy
+     - ``make gds`` from synthesis on 4 threads
+     - GDS file equal to W14's and to its manifest (32f77790bafebfe5)
 
 The release run of 2.0 follows.
 
@@ -489,12 +522,19 @@ The release run of 2.0 follows.
        then ``make handoff``
      - SIGNOFF PASS, 30 passed, record 21 of 21; own scripts pass; hand-off
        read-back 105 of 105; BIST pass at both corners, fault found
+   * - W14
+     - 6e634b3, L9 rebuilt in a copy beside the checkout
+     - release again with the lock compared, then ``make handoff``
+     - SIGNOFF PASS, 31 passed (lock included), record 21 of 21; own scripts
+       pass; hand-off read-back 105 of 105; BIST pass at both corners,
+       fault found
 
 Records of the runs that decided something: placement.rst (P1 to P6),
-route.rst (F1), signoff.rst (W1 to W11, the whole sign-off runs and the
+route.rst (F1), signoff.rst (W1 to W14, the whole sign-off runs and the
 layouts F2 to F6), review.rst (R1, R2), shot_count.rst (R3), mutants.rst (M1
-to M4), drc_full.rst (D1, D2), hold.rst (T1, T2), handoff.rst (H1, H2),
+to M4), drc_full.rst (D1 to D4), hold.rst (T1, T2), handoff.rst (H1, H2),
 bist_netlist.rst (G1, G2), ir.rst (I1), eco.rst (E1, E2, X1), scan_capture.rst
 (K1, K2), checks.rst (the project's own checks seen to fail),
-layout_2_0.rst (L1 to L9, X3, X4), metal_eco.rst (Y1, Y2) and release.rst
-(V1, V2).
+layout_2_0.rst (L1 to L9, X3, X4), cts_estimate.rst (L10), metal_eco.rst
+(Y1, Y2), release.rst (V1 to V3), reset_2_0.rst (N1) and power_2_0.rst
+(Q1).

@@ -473,3 +473,39 @@ passed at the slow and fast corners with SDF and flagged the planted fault
 in state_b_lo alone. It took 8 minutes. The manifest gives the GDS's sha256
 as a9e1b874e3768f0a... and the LEF's as d7e178fa11c57eb7..., for a later
 rebuild to be compared with.
+
+Release run W14 (release 2.0, lock compared)
+--------------------------------------------
+
+W13's verdict listed the lock as not applicable, because its copy lay where
+sign-off found no locked limits beside it. W14 ran the release again from a
+fresh clone of commit 6e634b3 in a folder beside the working checkout, where
+``signoff lock`` finds the same locked limits as in the checkout. 6e634b3
+adds to 8b58e12 the GDS written with zero dates, the fence sorting setting
+(off, so the layout is unchanged) and records. The clone built 2.0 with ``make
+gds`` beside ``make release-build`` (1.0 and 1.1 for the frozen outline), both
+from synthesis, and then ran ``make signoff SIGNOFF_FLAGS=--release``:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   figures: synth_cells=23005 die_area_um2=8.0964e+06 power_mw=102.1
+         setup_slack_ns=1.1951 hold_slack_ns=0.11755
+   SIGNOFF PASS ocala_fpr-v2_0: 31 passed; not applicable: rebuilt, levels,
+         faults
+   signoff summary: PASS
+
+The final DEF equals L9's and W13's (sha256 026c4ca364d3033a...), and every
+figure of sign-off and of the own scripts equals W13's: chains of 781 and 782
+registers with 640 unknown captures, ID 0f20 after reset, VDD 6.01 mV (0.50%)
+and VSS 3.66 mV (0.30%) at 1.25 x 81.3 mW, 1,924 hold buffers (2.72%),
+53.67% utilization placed, the largest spare distance 185.88 um, port setup
++2.562 ns and hold +1.206 ns at the slow corner, and no host violation.
+Sign-off and the own scripts took 42 minutes. ``make handoff
+HANDOFF_RUN=W14`` then read back 105 of 105 items in 7 minutes, and BIST
+passed at the slow and fast corners with SDF and flagged the planted fault in
+state_b_lo alone. Its manifest names commit 6e634b3 and gives the GDS's
+sha256 as 32f77790bafebfe5... (the stream of W13's GDS with zero dates) and
+the LEF's as d7e178fa11c57eb7..., as in W13. V3 rebuilt the GDS to the same
+file (runs/release.rst).
