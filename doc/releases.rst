@@ -1,0 +1,276 @@
+Ocala-FPR release notes
+=======================
+
+Ocala-FPR has had three releases. Release 1.0 is the first base layer set,
+release 1.1 a metal and via change of it that moves the result data a quarter
+period after ``res_clk``, and release 2.0 a new base layer set for the same
+package and board, with spare-cell islands and a metal revision field. Every
+release is signed off by a whole ``make signoff`` under the release bars from
+a fresh copy of its release commit, and its records follow that commit. Each
+figure below names the run that made it (runs/runs.rst).
+
+.. list-table:: Releases
+   :header-rows: 1
+
+   * - release
+     - release commit
+     - records
+     - layout
+     - release run
+   * - 2.0
+     - 8b58e12 (W13); 6e634b3 (W14)
+     - e72592e to 3fb74ea; the commits after 6e634b3
+     - L9
+     - W13, W14
+   * - 1.1
+     - 4d5b451 (record rows 703c54a, hand-off fix aae0a3d)
+     - 0be18ab
+     - E2, an ECO of F6
+     - W11
+   * - 1.0
+     - d9c2aa2
+     - f1b2915, d06ec90
+     - F6
+     - W10
+
+Release 2.0
+-----------
+
+The RTL, constraints and testbench of 1.1 are carried into the main sources,
+with a revision field of four tie pairs in the low bits of ``ID``, which
+reads 0x0F20 (the Ocala-FPR interface, Registers). The layout is made from
+synthesis on 1.0's floorplan, with the same die, core, pads, pin order and pad
+positions, which sign-off's frozen check holds against 1.0's rebuilt final
+DEF. 121 spare islands of ten gates and flops and four tie cells stand within
+200 um of every logic cell of the core, none across an SRAM (the Ocala-FPR
+specification, Spare cells and metal revisions). A trial metal-only fix on
+the routed database moves the revision to 1 and changes one register's logic
+with two spare gates, and changes only Metal2 to Metal5 and their vias
+(runs/metal_eco.rst, run Y2).
+
+.. image:: ../runs/layout_spares.png
+   :alt: Spare islands of release 2.0, every other cell and wire left out, run L9
+
+The layout beyond 1.1's RTL brought one change, 0f628a2: the ``res_clk``
+phase register takes the core reset from a multiplexer of its own, after its
+half-cycle recovery failed at global route (runs/layout_2_0.rst, L3).
+
+W13 signed off 2.0 at the release commit 8b58e12 with ``SIGNOFF PASS
+ocala_fpr-v2_0: 30 passed`` (record 21 of 21) and the project's own scripts
+passing, and ``make handoff`` read back 105 of 105 items. Its copy lay outside
+the working folder, so sign-off's lock check was not applicable there.
+W14 ran the release again from a copy beside the working checkout, at
+6e634b3, with the GDS written with zero header dates, and its verdict
+includes the lock (runs/signoff.rst). Its layout equals W13's, and the whole
+DRC deck ran on it (run D3, runs/drc_full.rst).
+
+Release 1.1
+-----------
+
+The result port is centred on ``res_clk``: ``res_clk`` rises a quarter of its
+period (4.167 ns) ahead of the result data, from a phase register on the
+falling edge of ``clk``, so the data changes at least 4.0 ns after the host's
+capturing edge at every corner instead of 0.22 ns (the Ocala-FPR
+specification, Result port clocking). The ``ID`` register reads 0x0F03. 1.1
+is an ECO on the routed database of 1.0: the RTL and test changes were patches
+applied to a copy, and an ECO stage added 11 cells and routed 29 nets again
+(run E2, runs/eco.rst). Run W11, a whole ``make signoff`` under the release
+bars from a fresh copy of the release commit 4d5b451 with the record rows of
+703c54a, gave ``SIGNOFF PASS ocala_fpr-v1_1: 30 passed`` after ``SIGNOFF PASS
+ocala_fpr: 29 passed`` for 1.0, with the project's own scripts passing for
+both. ``make handoff`` then read back the views of both releases (105 of 105
+items each, the 1.1 part after a fix of the read-back's hash lookup,
+aae0a3d).
+
+.. list-table:: Targets of release 1.1, run W11
+   :header-rows: 1
+
+   * - target
+     - specification
+     - measured
+   * - result port setup
+     - 7.5 ns output delay into 8 pF, at least 0.5 ns of slack at the slow
+       corner
+     - +1.342 ns (+0.926 ns with a 45% ``clk`` high time)
+   * - host hold
+     - data changes no earlier than 2.0 ns after the capturing ``res_clk``
+       edge, every corner
+     - +2.078 ns over 2.0 ns at the fast corner, +2.732 ns slow (+2.266 ns
+       typical in run X1); the data changes 4.08 to 7.82 ns after the edge
+   * - host capture at the pads
+     - no setup or hold violation with SDF
+     - none at the slow and fast corners; 1.0's netlist fails with 1,462 hold
+       violations at the fast corner (runs/checks.rst)
+   * - design setup and hold
+     - every mode at both corners
+     - +0.627 ns setup (the reset's recovery into the phase register),
+       +0.041 ns hold (shift, fast)
+   * - latency, throughput
+     - at most 28 cycles, 1,100 cycles a shot
+     - 22, 1,024
+   * - frozen
+     - ports, pins, pin order, outline, placement of 1.0
+     - 11 cells added, none removed, resized or moved, 35 nets routed again
+   * - cells
+     -
+     - 22,980 after synthesis (``synth_cells``)
+   * - scan
+     - eight chains within 10 flops
+     - 781 to 782 registers, shift simulation passes
+   * - hold buffers, IR drop
+     - as 1.0
+     - 1.46%; VDD 6.26 mV (0.52%), VSS 3.70 mV at 1.25 x 81.1 mW
+   * - ID
+     - tells 1.1 from 1.0
+     - 0x0F03
+
+Open in 1.1, none of them a miss of sign-off: the read-back timer of the
+hand-off is openroad, since the layout tool's timer read the paths captured on
+the falling edge of ``clk`` 55 to 58 ps apart from sign-off (runs/handoff.rst,
+H2). The port check's figures come from the layout tool's timer, up to 63 ps
+more pessimistic than sign-off. The host check at the pads covers one reset
+and one sensor phase. The fast-corner hold margin in shift and capture
+(+0.041 ns) came from clock skew inside scan group 2, between core root 2 and
+the result clock tree, which the flow's hold repair under the functional
+constraints did not see (runs/hold.rst).
+
+Release 1.0
+-----------
+
+The chip was signed off at the release commit d9c2aa2 by run W10, a whole
+``make signoff`` under the release bars from a fresh copy, which gave
+``SIGNOFF PASS ocala_fpr: 29 passed`` in the functional, BIST, scan shift and
+scan capture modes at the three corners, with the own scripts passing. The
+kit's whole DRC deck with its extra rules passed on its GDS (run D2). At 53%
+utilization the core is 2,104.8 x 2,147.0 um and the die 2,825 x 2,866 um.
+
+.. list-table:: Targets of release 1.0, run W10
+   :header-rows: 1
+
+   * - target
+     - specification
+     - measured
+     - run
+   * - core clock, setup
+     - 8.333 ns at the slow corner
+     - +0.952 ns (func and bist, slow corner, extracted)
+     - W10
+   * - hold, functional
+     - clean at both corners
+     - +0.068 ns (fast corner), +0.226 ns (slow)
+     - W10
+   * - hold, shift and capture
+     - clean at both corners
+     - +0.043 ns (fast corner), +0.221 ns (slow)
+     - W10
+   * - throughput
+     - at most 1,100 core cycles a shot
+     - 1,024 (``bench_shot_cycles``)
+     - W10
+   * - latency
+     - at most 28 core cycles
+     - 22 at the ports, without pad delays, for column 0 of every row
+       (``bench_latency_cycles``)
+     - W10
+   * - cells
+     - about 31,000, a planning estimate
+     - 22,952 after synthesis (22,905 standard cells and 47 signal pads) at
+       RING_DEPTH 16, the top of the accepted 12 to 16
+     - W10
+   * - utilization
+     - 53%
+     - 53.02% after placement, 53.91% routed
+     - F6
+   * - aspect (height over width)
+     - 1.0 to 1.3
+     - 1.020
+     - F6
+   * - scan
+     - eight chains within 10 flops
+     - 781 to 782 registers, spread 1; shift simulation passes on the routed
+       netlist
+     - W10
+   * - hold buffers
+     - under 10% of cell area
+     - 1.46% (822 buffers, 9,244 um2)
+     - W10
+   * - IR drop
+     - 2% per rail at 1.25 x the higher load
+     - functional peak 81.0 mW against 20.7 mW in shift; 6.26 mV (0.52%) on
+       VDD and 3.69 mV (0.31%) on VSS
+     - W10
+   * - routing
+     - clean
+     - 0 router violations, antennas clean
+     - W10
+   * - DRC, LVS, density
+     - clean
+     - pass, and the kit's whole deck with its extra rules
+     - W10, D2
+   * - BIST on the routed netlist
+     - twelve memories
+     - all pass at the slow and fast corners with SDF; one planted fault
+       flags its memory alone
+     - W10 hand-off
+   * - coverage
+     - 90% of lines and branches
+     - 98.9% of lines, 98.8% of branches
+     - W10
+   * - mutants
+     - 26 of 30 general, 14 of 20 control
+     - 28 of 30, 20 of 20
+     - M4, W10
+
+RTL history
+-----------
+
+The RTL was frozen at e78f3da and changed after it twice, each time for a
+failing case. The second review of the plan brought 80f50fd (reacquisition
+after rejected hits, writable shot count, descending row order, a 32-entry
+result FIFO). The directed sweep of a ``SHOT_COUNT`` write over a shot start
+(run R3) failed at the start cycle itself and brought db11787, a one-cycle
+fix in issue, which is the RTL of 1.0. Release 1.1's patch and 2.0's revision
+field came as planned changes with their own reviews.
+
+Rebuilding earlier releases
+---------------------------
+
+1.0 and 1.1 are still built from the repository. ``make signoff
+RELEASE=1.0`` (or ``1.1``) and ``make handoff RELEASE=...`` run in a git work
+tree of commit 0be18ab, whose own make includes build 1.0 from synthesis and
+1.1 as its ECO. ``make release-hashes`` compares their rebuilt DEF and GDS
+with runs/release_hashes.csv. Their GDS files carry the date of writing in
+their headers, so only the DEF files and the GDS streams with the dates zeroed
+compare equal (runs/release.rst, V2). From 6e634b3 on, the GDS is written with
+zero dates, and a rebuild gives the same file.
+
+Release procedure
+-----------------
+
+A release is signed off from a fresh clone of its release commit, so that
+nothing built by hand in the working checkout enters it.
+
+1. Commit everything that the build and the checks read, and let CI pass on
+   that commit. Records and documents may follow in later commits.
+2. Clone the working checkout into a folder beside it (``git clone main
+   w14`` from the parent folder). Sign-off's lock check compares the locked limits with the
+   locked set that it finds beside the clone's parent folder, as for the
+   working checkout. A clone elsewhere leaves the lock not applicable, and
+   such a verdict does not release. Link the clone's build/ to a folder with
+   about 40 GB free.
+3. To save time, build first with ``make release-build`` (the earlier
+   releases, whose final DEF the frozen check reads) beside ``make gds``.
+   ``make signoff`` then finds both up to date.
+4. Run ``make signoff SIGNOFF_FLAGS=--release THREADS=8``. The verdict line
+   must read ``SIGNOFF PASS`` with nothing under not applicable but
+   ``rebuilt``, ``levels`` and ``faults``, and the summary of the project's own
+   scripts must read ``signoff summary: PASS``. Add ``--record`` only where the
+   record rows must be renewed, in a run of its own.
+5. Run ``make handoff HANDOFF_RUN=Wnn``. It must read back every item and
+   pass BIST with the planted fault found.
+6. Rebuild the layout once more from synthesis in another fresh clone of the
+   same commit (``make gds``, 4 threads serve), and compare the sha256 of its
+   build/final/ocala_fpr.gds with the hand-off manifest's.
+7. Commit the excerpts: the verdict and figures to runs/signoff.rst, the
+   table row to runs/runs.rst, the hashes to runs/release.rst, and name the
+   release commit in the README and in this file.
