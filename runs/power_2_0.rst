@@ -273,3 +273,7 @@ Not checked: the enable rates that gating more registers would need, the
 share of unchanged state words, the port timing with 16 mA pads, and the
 ring SRAM correction against a simulation of the banks. The other corners and
 the scan shift load were not broken down.
+
+``make power-breakdown`` in the copy of the release run W14 (commit 34ff137
+on W14's sign-off run, whose power check also gave 102.1 mW) gave the same
+table to the last digit.

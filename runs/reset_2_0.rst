@@ -182,3 +182,6 @@ the reset network. N1 did not time the shift and bist modes or the typical
 corner. Sign-off's facts stand in for bist and shift and give the same figures
 as func and capture. The proposal's cell counts and delays are estimates from
 this layout. No layout, simulation or sign-off was run for them.
+
+``make reset-network`` in the copy of the release run W14 (commit 34ff137 on
+W14's layout, which equals W13's) gave the same table.
