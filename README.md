@@ -38,7 +38,7 @@ from W14 unless another run is named.
 | scan | eight chains within 10 flops | 781 to 782 registers | W14 |
 | hold buffers | under 10% of cell area | 2.72% | W14 |
 | IR drop | 2% per rail at 1.25 x the higher load | 0.50% VDD, 0.30% VSS at 1.25 x 81.3 mW (functional peak; shift 20.7 mW) | W14 |
-| DRC, LVS, density, antennas | clean | pass; the kit's whole deck with its extra rules: 0 markers | W14, D3 |
+| DRC, LVS, density, antennas | clean | pass; the kit's whole deck with its extra rules: 0 markers counted (900 inside the kit's pad cells are not) | W14, D3 |
 | coverage, mutants | 90%; 26 of 30 and 14 of 20 | 98.9% of lines, 98.8% of branches; 28 of 30, 20 of 20 | W14 |
 | cells, power | about 31,000 (an estimate) | 23,005 after synthesis; 102.1 mW at the workload (typical corner) | W14 |
 
