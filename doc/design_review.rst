@@ -512,11 +512,11 @@ below through it. The plan was then fixed as stated.
        a stuck-at-0 on the enable branch of ``stage_q[6]`` freezes 73
        registers in a slice and no scan pattern detects it.
      - moderate
-     - None in 3.0. The gates keep the test enable of release 2.0 so that the
-       capture simulation and its mask stay as they are. The escape is stated
-       in the specification, and such a fault is found by the functional test
-       and BIST.
-     - listed; not covered by scan
+     - None in 3.0, which keeps the test enable of release 2.0. Fixed in
+       release 3.1: every gate's test enable is ``scan_en`` alone, so in
+       capture each gate follows its enable.
+     - the enable fault simulation of release 3.1, which detects the
+       stuck-at-0 of every slice's update gate and misses it on 3.0
    * - G8
      - Wording: ``bist_en`` comes from the mbist's clock root and gates
        wrappers on two other roots; the result enable must include the valid
@@ -539,3 +539,65 @@ RTL, groups that the workload never opens (their duty 0 is right for power, and
 the testbench's BIST runs open them), the reset tree against the test
 multiplexers in function and BIST, throughput, latency and the IR load (no
 stage is added), and the cell area.
+
+Release 3.1 test enable of the clock gates
+------------------------------------------
+
+The plan of release 3.1 (the specification, Release 3.1) was reviewed against
+the requirements before its scripts were final, with release 3.0's routed
+netlist, SPEF and database as evidence. The plan was then fixed as stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - H1
+     - Moving each OR2's ``test_mode`` pin onto the ``scan_en`` branch at its
+       other input gives the branches of the gap histogram's and the
+       transmitter's cells 9 loads, over the fanout limit of 8
+       (``rebuffer10843`` and ``rebuffer8727``).
+     - moderate
+     - The ECO takes the cell's own branch only while it has a free load,
+       else the nearest branch of the same polarity with fewer than 8 loads,
+       and stops if a branch would exceed 8.
+     - the ECO stage's own check; sign-off's electrical check
+   * - H2
+     - The scan bench lowered ``scan_en`` 5 ns before group 0's capture pulse
+       and raised it 0.5 ns before the first unload pulse. ``scan_en`` reaches
+       the scan flops up to 7.77 ns and the gates up to 7.01 ns after its pad
+       at the slow corner, so with slow-corner delays 800 unloaded bits of
+       3.0 and 983 of 3.1 differ from the zero-delay run, almost all in
+       group 0. The fault exists in 3.0 and was hidden by the zero-delay
+       simulation.
+     - moderate
+     - ``scan_en`` changes only in a tester cycle without scan clock pulses,
+       4 ns into it, before and after every capture. The scan and fault
+       benches and the integration notes follow that sequence.
+     - the scan simulation with the new sequence; a scan simulation with SDF
+       at both corners is not yet part of the checks (listed)
+   * - H3
+     - The 12 SRAM read-capture gates load only the 640 masked ``rdata``
+       registers, whose data is unknown in test mode, so neither stuck value
+       of their enables shows on an unmasked bit.
+     - minor
+     - Stated in the specification: these enables are covered by BIST only.
+       The fault simulation reports their faults as X only.
+     - the enable fault simulation
+
+Cases worked without a fault: the gating check of every enable in capture
+(every enable cone was traced; worst setup +5.211 ns at the slow corner and
+worst hold +0.276 ns at the fast corner, identical on 3.0, whose timer already
+timed the enable pins with the test pin held high), ``scan_en`` against the
+stagger under the new sequence (more than 28 ns before the next rise),
+enables from sources that scan does not load (every enable cone ends at scan
+flops or the ``test_mode`` and ``rst_n`` pads, none at a memory output), the
+BIST bus gates (scanned enable, known data), the functional and BIST modes
+(the same test enable for every value of ``scan_en``, and the 53 other loads
+of ``test_mode`` keep it), the netlist's four OR2 cells and their gate counts,
+and fill and antennas with the cells unmoved.
+

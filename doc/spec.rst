@@ -907,6 +907,164 @@ path, and the cell then stays outside, as the repair's own cells do. The
 repair steps are set to this design's limits, each for a cause found in the
 layout of release 2.0, so that repair adds no buffer that no limit asks for.
 
+Release 3.1
+-----------
+
+Release 3.1 is a metal-only change on the routed database of release 3.0.
+Every clock gate takes ``scan_en`` alone as its test enable, so that scan
+capture tests the gates' enables, and the metal revision becomes 1, so that
+release 3.1 reads ``ID`` 0x0F31. Function, ports, pins, pin order, outline,
+cells and their places, fill cells, and every target of release 3.0 stay as
+they are.
+
+Test enable by mode
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Test enable of every clock gate
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - 3.0 (``scan_en`` or ``test_mode``)
+     - 3.1 (``scan_en``)
+   * - func
+     - 0
+     - 0
+     - 0, gate follows its enable
+     - 0, gate follows its enable
+   * - bist
+     - 0
+     - 0
+     - 0, gate follows its enable
+     - 0, gate follows its enable
+   * - shift
+     - 1
+     - 1
+     - 1, gate open
+     - 1, gate open
+   * - capture
+     - 1
+     - 0
+     - 1, gate open
+     - 0, gate follows its enable
+
+With ``test_mode`` low both releases compute the same test enable for every
+value of ``scan_en``, so the functional and BIST modes are unchanged. In shift
+every gate is open, as before, so the chains, their order and the shift
+simulation are those of release 3.0. In capture a gate passes its group's
+capture pulse only if its enable, computed from the loaded chains, is high.
+A stuck enable then shows in the unloaded response, like a fault in any other
+logic. In release 3.0 the 5,269 gated registers captured on every pulse, and
+a stuck-at-0 on the enable of ``stage_q[6]``, which freezes the 73 update
+registers of a ring slice, escaped scan.
+
+Netlist change
+~~~~~~~~~~~~~~
+
+Synthesis built the test enable of release 3.0 as four OR2 cells, one for
+each module that forms ``scan_en | test_mode`` in its RTL, each driving a
+buffer tree to the test pins (SCE) of its gates.
+
+.. list-table:: Test enable cells of release 3.0
+   :header-rows: 1
+
+   * - module
+     - cell
+     - gates
+   * - ``ocala_core``
+     - ``_2248_`` (sg13g2_or2_1)
+     - 125
+   * - ``gaphist``
+     - ``u_core.u_gaphist._0937_`` (sg13g2_or2_1)
+     - 17
+   * - ``rx_fifo``
+     - ``u_core.u_rx_fifo._0284_`` (sg13g2_or2_2)
+     - 8
+   * - ``tx``
+     - ``u_core.u_tx._1251_`` (sg13g2_or2_1)
+     - 32
+
+The ECO moves the ``test_mode`` input of each of the four cells onto a
+``scan_en`` branch: the one that already drives its other input while that
+branch has fewer than 8 loads, else the nearest branch of the same polarity
+that has, so that the fanout limit of 8 holds. The branches of the gap
+histogram's and the transmitter's cells already have 8 loads, so those two
+pins go to neighbouring branches. Each cell then computes ``scan_en`` on both
+inputs and drives its tree as before, so no cell is added, moved or resized,
+no spare is used and the trees keep their timing. Bit 0 of
+the metal revision moves from the low tie cell of its pair to the high one
+(Revision field). The ECO changes the pins of eight nets: the four
+``scan_en`` branches that gain a pin, the three ``test_mode`` branches that
+lose one (the gap histogram's and the transmitter's cells share one), and
+the revision bit. Their wires are removed and routed again, and all other wiring is held.
+The RTL change is a patch that sets the test enable of every gate to ``scan_en``
+and the metal revision to 1, applied to a copy of the sources.
+
+Timing in capture
+~~~~~~~~~~~~~~~~~
+
+The capture constraints are unchanged: ``test_mode`` is 1 and ``scan_en`` 0
+by case analysis. The timer times the enable pin of every gate against the
+rising edge of the gate's own scan clock in release 3.0 as well, where the
+constant 1 on the test pin kept the enable from the gate's output, with the
+setup and hold targets of every other path. No exception applies to these
+paths. An enable launched in one scan group and gated in another has
+the same 10 ns window as any crossing between groups. A gate latches its
+enable while its clock is low and holds it while the clock is high, so an
+enable that changes during the other groups' capture pulses reaches the gate
+only at its own next pulse.
+
+Every enable is computed from scan flops and the ``test_mode`` and
+``rst_n`` pads, none from a memory output. The read capture gates of the
+twelve SRAM wrappers load only the 640 ``rdata`` registers, whose data, the
+memory output, is unknown in test mode. Those whose read enable was loaded
+low keep their loaded value, the others capture an unknown. Neither stuck
+value of these twelve enables can therefore show on an unmasked bit, and they
+stay covered by BIST alone. The tester keeps masking all 640 on every
+unload.
+
+Tester changes
+~~~~~~~~~~~~~~
+
+``scan_en`` is untimed in every mode, since each mode holds it constant, and
+it reaches the scan flops' and the gates' test pins through a buffer tree
+with hold cells. At the slow corner it arrives at the scan flops up to
+7.77 ns and at the gates up to 7.01 ns after the pad, with the capture
+derates (release 3.0's layout). The tester therefore changes
+``scan_en`` only in a cycle without scan clock pulses, 4 ns after that
+cycle starts, like the other inputs, which leaves 36 ns before the next
+pulse. Each capture is one tester cycle with one pulse on each scan clock,
+framed by such a cycle on each side: shift, a cycle in which ``scan_en``
+falls, capture, a cycle in which ``scan_en`` rises, then the unload. This
+holds for release 3.0 as well, whose scan simulation changed ``scan_en`` 5 ns
+before the capture pulse and 0.5 ns before the first unload pulse, which
+fails with the layout's delays.
+
+The capture response of release 3.1 differs from that of release 3.0 for the
+same loads, because gated registers whose enable is low keep their loaded
+value. Patterns are therefore made for each revision, and the tester chooses
+them by the ``ID`` read over SPI before test mode is entered. The chain
+order and the capture mask of release 3.0 still apply.
+
+Tests
+~~~~~
+
+- The capture simulation on the routed netlist takes each gated register's
+  expected capture from its gate: the data input where the gate's enable or
+  test pin is high at the capture pulse, the loaded value otherwise.
+- The enable fault simulation loads a fixed set of random chain loads,
+  captures, and unloads, once fault-free and then with a stuck-at-0 and a
+  stuck-at-1 on the enable pin of every clock gate, one at a time. A fault is
+  detected when an unloaded bit takes the opposite known value. The
+  stuck-at-0 on the enable of each ring slice's update gate must be detected
+  on release 3.1, and is missed on release 3.0.
+- A mutant that puts the slices' gates back on a test enable held high in
+  capture must make the fault simulation fail.
+- Equivalence: the final netlist against the synthesized patched RTL and
+  against the patched RTL (sign-off), and against release 3.0's final
+  netlist with ``test_mode`` low and the revision bit moved.
+
 Memory BIST
 -----------
 
