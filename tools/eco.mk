@@ -1,15 +1,14 @@
-# metal-only fix on the routed database of the current release (3.0)
+# release 3.1, a metal-only change on the routed database of release 3.0
 # The patches in eco/ are applied to a copy of the sources, which is then
 # synthesized for the equivalence checks. The layout starts from the final
-# database and changes only the wiring that the ECO stage script rewires onto
-# spare cells.
+# database and changes only the wiring that the ECO stage script rewires.
 ECO_DIR = $(BUILD)/eco
 ECO_SRC = $(ECO_DIR)/src
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 ECO_COPIED = rtl constraints tb model tests design.json
 ECO_SYNTH_DIR = $(ECO_DIR)/synth
 ECO_NETLIST = $(ECO_SYNTH_DIR)/ocala_fpr.v
-ECO_VARIANT = v3_0_metal
+ECO_VARIANT = v3_1
 ECO_RESULTS = $(PNR_WORK)/results/ihp-sg13g2/ocala_fpr/$(ECO_VARIANT)
 ECO_LOGS = $(PNR_WORK)/logs/ihp-sg13g2/ocala_fpr/$(ECO_VARIANT)
 ECO_FINAL = $(ECO_DIR)/final
@@ -94,10 +93,10 @@ $(ECO_FINAL)/ocala_fpr.gds: $(ECO_RESULTS)/6_2_seal.gds scripts/seal_fill.py
 
 eco-gds: $(ECO_FINAL)/ocala_fpr.gds
 
-# the fix's own sign-off checks, and its bench on the patched sources
-METAL_ECO_CONFIG = signoff/ocala_fpr_metal_eco.toml
+# the change's sign-off checks while working, and its bench on the patched sources
+METAL_ECO_CONFIG = signoff/ocala_fpr_v3_1.toml
 METAL_ECO_CHECKS = lock,design,bench,frozen,equiv,rtl,lvs,drc,routing,antenna,timing
-METAL_ECO_OUT = $(BUILD)/signoff/run_metal_eco
+METAL_ECO_OUT = $(BUILD)/signoff/run_metal_eco_v3_1
 
 metal-eco: eco-synth eco-gds
 

@@ -5,6 +5,10 @@ CHECK_DIR = $(BUILD)/checks/$(SIGNOFF_STAGE)
 SIGNOFF_OUT ?= $(BUILD)/signoff/run_$(SIGNOFF_STAGE)
 LAYOUT_TARGET = $(if $(filter final,$(SIGNOFF_STAGE)),gds,place)
 OWN_CHECKS = scan-sim reset-sim hold-buffers floorplan-check spare-distance
+# 3.1 also compares its GDS layers with 3.0's and simulates the enable faults
+ifeq ($(RELEASE),3.1)
+OWN_CHECKS += metal-eco-layers gate-faults
+endif
 # checks that read sign-off's results: the result port at the pads its
 # parasitics, the IR drop its activity, parasitics and memory views
 LATE_CHECKS = port-timing host-sim ir-drop
@@ -126,14 +130,15 @@ drc-full:
 	signoff run $(DRC_FULL_DIR)/ocala_fpr.toml -D stage=$(SIGNOFF_STAGE) --only drc --out $(DRC_FULL_OUT)
 
 # from sources to a verdict
-# 3.0 is signed off here. RELEASE=2.0, 1.1 or 1.0 signs off that release in
-# the work tree of its commit, with that commit's own targets and checks. The
-# frozen outline of 3.0 is read from 1.0's rebuilt final DEF.
+# 3.1 and 3.0 are signed off here. 3.1 is built as the ECO on 3.0's final
+# layout and frozen against it. RELEASE=2.0, 1.1 or 1.0 signs off that release
+# in the work tree of its commit, with that commit's own targets and checks.
+# The frozen outline of 3.0 is read from 1.0's rebuilt final DEF.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run's figures.
-.PHONY: signoff-release
+.PHONY: signoff-release signoff-layout
 
 signoff:
-ifeq ($(RELEASE),3.0)
+ifneq ($(filter 3.0 3.1,$(RELEASE)),)
 	$(MAKE) --no-print-directory signoff-release
 else ifeq ($(RELEASE),2.0)
 	$(MAKE) --no-print-directory release-tree-2.0
@@ -147,10 +152,17 @@ endif
 
 # Sign-off runs in the background while the own checks run, and each own
 # check keeps going after another fails, so that the summary has them all.
-signoff-release:
+signoff-layout:
 	$(MAKE) --no-print-directory synth
+ifeq ($(RELEASE),3.1)
+	$(MAKE) --no-print-directory place gds
+	$(MAKE) --no-print-directory eco-synth eco-gds
+else
 	$(MAKE) --no-print-directory place $(LAYOUT_TARGET)
 	test -f $(RELEASE_TREE)/build/final/ocala_fpr.def || $(MAKE) --no-print-directory release-build
+endif
+
+signoff-release: signoff-layout
 	rm -rf $(CHECK_DIR)
 	mkdir -p $(CHECK_DIR)
 	{ signoff run $(SIGNOFF_CONFIG) -D stage=$(SIGNOFF_STAGE) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
