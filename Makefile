@@ -2,16 +2,24 @@ BUILD ?= build
 THREADS ?= 8
 
 # release under test
-# 3.0 is built here from synthesis. Earlier releases are built from the
-# commit that released them, in a work tree of their own (earlier releases,
-# below).
-RELEASE ?= 3.0
-ifeq ($(RELEASE),3.0)
+# 3.0 is built here from synthesis, and 3.1 as a metal-only ECO on its routed
+# database, from the patched copy of the sources (tools/eco.mk). Earlier
+# releases are built from the commit that released them, in a work tree of
+# their own (earlier releases, below).
+RELEASE ?= 3.1
+ifeq ($(RELEASE),3.1)
+SIGNOFF_CONFIG = signoff/ocala_fpr_v3_1.toml
+SOURCE_DIR = $(BUILD)/eco/src
+DESIGN_JSON = $(BUILD)/eco/design.json
+SIGNOFF_STAGE = eco/final
+SIGNOFF_OUT = $(BUILD)/signoff/run_v3_1
+SIGNOFF_RUN = $(SIGNOFF_OUT)
+else ifeq ($(RELEASE),3.0)
 SIGNOFF_CONFIG = signoff/ocala_fpr.toml
 SOURCE_DIR = .
 DESIGN_JSON = design.json
 else ifeq ($(filter 1.0 1.1 2.0,$(RELEASE)),)
-$(error RELEASE is 3.0, 2.0, 1.1 or 1.0)
+$(error RELEASE is 3.1, 3.0, 2.0, 1.1 or 1.0)
 endif
 
 .PHONY: all ci readme-picture
@@ -29,6 +37,7 @@ include tools/host_sim.mk
 include tools/reset_network.mk
 include tools/power_breakdown.mk
 include tools/enable_duty.mk
+include tools/gate_fault.mk
 
 # continuous integration, as the README's test command runs it
 ci:

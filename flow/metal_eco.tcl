@@ -5,7 +5,6 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 
 set block [ord::get_db_block]
 set eco_nets {}
-set eco_cells {}
 
 proc find_inst {pattern} {
   foreach inst [[ord::get_db_block] getInsts] {
@@ -24,56 +23,83 @@ proc pin_net {inst pin} {
   return $net
 }
 
-proc centre {inst} {
-  set box [$inst getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+# driver of a net, with the buffers, inverters and delay cells of its tree
+# passed through
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
 }
 
-# unused spare of a role, nearest to a cell
-# A spare is unused while every input still hangs on its island's tie cells.
-proc nearest_spare {near role} {
-  lassign [centre $near] near_x near_y
+proc tree_root {net} {
+  set inversions 0
+  while 1 {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      return [list NULL $net $inversions]
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+      return [list $inst $net $inversions]
+    }
+    if {[string match sg13g2_inv* $master]} {
+      incr inversions
+    }
+    set net [pin_net $inst A]
+  }
+}
+
+# scan_en branch for a moved pin: the cell's own if it has a free load,
+# else the nearest branch of the same polarity with fewer than 8 loads, to
+# keep the fanout limit
+proc scan_en_branch {cell own pad} {
+  if {[load_count $own] < 8} {
+    return $own
+  }
+  set box [$cell getBBox]
   set best NULL
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match "spare_*_$role" [$inst getName]]} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[load_count $net] >= 8 || [$net getSigType] ne "SIGNAL"} {
       continue
     }
-    set unused 1
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] && ![string match spare_*_tie_?_net [[$iterm getNet] getName]]} {
-        set unused 0
-      }
-    }
-    if {!$unused} {
+    lassign [tree_root $net] root source inversions
+    if {$source ne $pad || $inversions % 2 != 0} {
       continue
     }
-    lassign [centre $inst] x y
-    set distance [expr {abs($x - $near_x) + abs($y - $near_y)}]
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set driver_box [[$driver getInst] getBBox]
+    set distance [expr {abs([$driver_box xMin] - [$box xMin]) + abs([$driver_box yMin] - [$box yMin])}]
     if {$best eq "NULL" || $distance < $best_distance} {
-      set best $inst
+      set best $net
       set best_distance $distance
     }
   }
   if {$best eq "NULL"} {
-    error "eco: no unused spare $role"
+    error "eco: no scan_en branch with a free load near [$cell getName]"
   }
   return $best
 }
 
-# a spare pin off its tie net, or an open output, onto a logic net
-# The spare gates are dont_touch, which odb enforces on every connection, so
-# the mark is lifted for the change and set again at the end of the stage.
-proc rewire {inst pin net} {
-  set iterm [$inst findITerm $pin]
-  set old [$iterm getNet]
-  $inst setDoNotTouch 0
-  if {$old ne "NULL"} {
-    $iterm disconnect
-    lappend ::eco_nets $old
+proc load_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
   }
-  $iterm connect $net
-  lappend ::eco_nets $net
-  lappend ::eco_cells $inst
+  return $count
+}
+
+proc pad_input {name} {
+  set pad [find_inst $name]
+  return [pin_net $pad p2c]
 }
 
 global_route -start_incremental
@@ -92,34 +118,59 @@ $high setDoNotTouch 1
 lappend eco_nets $bit_net
 puts "eco: revision bit 0 on [$high getName]"
 
-# receiver held from the BIST start
-# rx_hold takes rx_reset_q | bist_busy | bist_start: the old D net and the
-# start register's output through a spare NOR2 and inverter of the island
-# nearest to rx_hold.
-set hold_reg [find_inst {u_core.u_regs.rx_hold$_DFF_PN0_}]
-set start_reg [find_inst {u_core.u_regs.bist_start$_DFF_PN0_}]
-set old_d [pin_net $hold_reg D]
-set start [pin_net $start_reg Q]
-set nor [nearest_spare $hold_reg nor2]
-set inv [nearest_spare $hold_reg inv_a]
-set nor_out [odb::dbNet_create $block u_core.u_regs.rx_hold_start_n]
-set new_d [odb::dbNet_create $block u_core.u_regs.rx_hold_d]
-rewire $nor A $old_d
-rewire $nor B $start
-rewire $nor Y $nor_out
-rewire $inv A $nor_out
-rewire $inv Y $new_d
-[$hold_reg findITerm D] disconnect
-[$hold_reg findITerm D] connect $new_d
-foreach inst [list $nor $inv] {
-  lassign [centre $inst] x y
-  puts [format "eco: %s %s at %.2f %.2f" [$inst getName] [[$inst getMaster] getName] \
-    [$block dbuToMicrons $x] [$block dbuToMicrons $y]]
+# test enable of every clock gate on scan_en alone
+# Each cell that forms scan_en | test_mode for the gates' test pins takes
+# scan_en on both inputs, so it drives its tree as before.
+set scan_en_pad [pad_input u_pad_scan_en]
+set test_mode_pad [pad_input u_pad_test_mode]
+set gate_count 0
+set enable_cells [dict create]
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  incr gate_count
+  set root [lindex [tree_root [pin_net $inst SCE]] 0]
+  if {$root eq "NULL"} {
+    error "eco: test pin of [$inst getName] has no driver"
+  }
+  dict incr enable_cells [$root getName]
 }
-
-foreach inst [lsort -unique $eco_cells] {
-  $inst setDoNotTouch 1
+set rewired 0
+dict for {name gates} $enable_cells {
+  set cell [find_inst $name]
+  set master [[$cell getMaster] getName]
+  if {![string match sg13g2_or2_* $master]} {
+    error "eco: test enable cell $name is $master, not an OR2"
+  }
+  set scan_en_pin ""
+  set test_mode_pin ""
+  foreach pin {A B} {
+    set source [lindex [tree_root [pin_net $cell $pin]] 1]
+    if {$source eq $scan_en_pad} {
+      set scan_en_pin $pin
+    } elseif {$source eq $test_mode_pad} {
+      set test_mode_pin $pin
+    }
+  }
+  if {$scan_en_pin eq "" || $test_mode_pin eq ""} {
+    error "eco: $name does not combine scan_en and test_mode"
+  }
+  set scan_en_net [scan_en_branch $cell [pin_net $cell $scan_en_pin] $scan_en_pad]
+  set test_mode_net [pin_net $cell $test_mode_pin]
+  [$cell findITerm $test_mode_pin] disconnect
+  [$cell findITerm $test_mode_pin] connect $scan_en_net
+  if {[load_count $scan_en_net] > 8} {
+    error "eco: [$scan_en_net getName] drives [load_count $scan_en_net] loads"
+  }
+  lappend eco_nets $scan_en_net $test_mode_net
+  incr rewired $gates
+  puts "eco: $name ($master) pin $test_mode_pin from [$test_mode_net getName] to [$scan_en_net getName], $gates gates"
 }
+if {$rewired != $gate_count} {
+  error "eco: $rewired of $gate_count clock gates rewired"
+}
+puts "eco: test enable of $gate_count clock gates on scan_en through [dict size $enable_cells] cells"
 
 # changed nets routed again, and nothing else
 set touched [lsort -unique $eco_nets]
@@ -128,7 +179,7 @@ foreach net $touched {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "eco: [llength [lsort -unique $eco_cells]] spare cells used ([lmap inst [lsort -unique $eco_cells] {$inst getName}]), [llength $touched] nets routed again: [lmap net $touched {$net getName}]"
+puts "eco: [llength $touched] nets routed again: [lmap net $touched {$net getName}]"
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/6_metal_eco_drc.rpt -droute_end_iter 64 -verbose 1
 global_connect
@@ -144,7 +195,6 @@ source [file join [file dirname [info script]] spef_ports.tcl]
 read_spef_without_ports $::env(RESULTS_DIR)/6_eco.spef
 puts [format "eco: worst setup slack %.3f ns, worst hold slack %.3f ns" \
   [sta::worst_slack -max] [sta::worst_slack -min]]
-report_checks -path_delay min_max -to [get_pins {u_core.u_regs.rx_hold$_DFF_PN0_/D}] -format full_clock_expanded
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 file copy -force $::env(ECO_SDC) $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -65,9 +65,85 @@ proc verilog_name {inst} {
   return "\\$name "
 }
 
+# clock gates above a register, nearest first
+# The trace follows the clock tree's buffers, inverters and delay cells, the
+# gates' clock inputs and the test input of a clock multiplexer.
+proc clock_gates {inst} {
+  set gates {}
+  set iterm [$inst findITerm CLK]
+  for {set depth 0} {$iterm ne "NULL" && $depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [set driver [$net getFirstDriverInst]] eq "NULL"} {
+      break
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_slgcp_* $master]} {
+      lappend gates $driver
+      set iterm [$driver findITerm CLK]
+    } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+      set iterm [$driver findITerm A]
+    } else {
+      set iterm [$driver findITerm A1]
+    }
+  }
+  return $gates
+}
+
+proc gate_open {gate} {
+  set name [verilog_name $gate]
+  return "(dut.$name.GATE | dut.$name.SCE)"
+}
+
+# sources of a gate's enable that scan does not load
+# The cone is walked back through combinational cells to chain registers,
+# memories, input pads, other registers and tie cells.
+proc enable_sources {gate chained} {
+  set chain_registers 0
+  set other {}
+  set queue [list [[$gate findITerm GATE] getNet]]
+  set seen [dict create]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[dict exists $chained [$inst getName]]} {
+        incr chain_registers
+      } elseif {[[$inst getMaster] isBlock]} {
+        dict set other "memory [string map {\\ ""} [$inst getName]]" 1
+      } elseif {[$inst isPad]} {
+        dict set other "input [[lindex [[[$inst findITerm pad] getNet] getBTerms] 0] getName]" 1
+      } elseif {[string match sg13g2_tie* $master]} {
+        dict set other "tie cell" 1
+      } elseif {[$inst findITerm CLK] ne "NULL" || [$inst findITerm GATE] ne "NULL"} {
+        dict set other "register outside the chains [string map {\\ ""} [$inst getName]]" 1
+      } else {
+        foreach pin [$inst getITerms] {
+          if {[$pin isInputSignal]} {
+            lappend queue [$pin getNet]
+          }
+        }
+      }
+    }
+  }
+  set count "$chain_registers chain register[expr {$chain_registers == 1 ? {} : {s}}]"
+  return [join [concat [list $count] [lsort [dict keys $other]]] ", "]
+}
+
 set faults {}
 set lengths {}
 set samples [dict create 0 {} 1 {} 2 {} 3 {}]
+set behind [dict create]
+set chained [dict create]
+set gated [dict create]
+set series 0
 for {set k 0} {$k < 8} {incr k} {
   set net [scan_in_net "sen_d0\[$k\]"]
   set position 0
@@ -92,10 +168,23 @@ for {set k 0} {$k < 8} {incr k} {
       lappend faults "chain $k inverts before register $position"
     }
     set group [scan_clock_group $inst]
+    set gates [clock_gates $inst]
+    set register [verilog_name $inst]
+    dict set chained [$inst getName] 1
+    foreach gate $gates {
+      dict lappend gated [$gate getName] $register
+    }
     if {$group < 0} {
       lappend faults "chain $k register $position has no clock root"
+    } elseif {[llength $gates] == 0} {
+      dict lappend samples $group "      captured\[$k\]\[$position\] = dut.$register.D;"
     } else {
-      dict lappend samples $group "      captured\[$k\]\[$position\] = dut.[verilog_name $inst].D;"
+      set open [join [lmap gate $gates {gate_open $gate}] " & "]
+      dict lappend samples $group "      captured\[$k\]\[$position\] = $open ? dut.$register.D : dut.$register.Q;"
+      dict incr behind [list $group $open]
+      if {[llength $gates] > 1} {
+        incr series
+      }
     }
     set net [[$inst findITerm Q] getNet]
   }
@@ -125,11 +214,95 @@ puts $include "  case (group)"
 foreach group {0 1 2 3} {
   puts $include "    $group: begin"
   puts $include [join [dict get $samples $group] "\n"]
+  dict for {key count} $behind {
+    lassign $key gate_group open
+    if {$gate_group == $group} {
+      puts $include "      if ($open === 1'b0) shut_registers += $count;"
+      puts $include "      else if ($open !== 1'b1) unknown_gate_registers += $count;"
+    }
+  }
   puts $include "    end"
 }
 puts $include "  endcase"
 puts $include "endtask"
 close $include
+
+# clock gates for the enable fault simulation
+# Fault 2 i is a stuck-at-0 on gate i's enable pin and 2 i + 1 a stuck-at-1.
+# The kit's model ORs the enable and the test enable into int_fwire_test, so
+# forcing that net leaves the enable net and its other loads alone.
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
+    lappend gates [list [string map {\\ ""} [$inst getName]] $inst]
+  }
+}
+set gates [lsort -index 0 $gates]
+set names {}
+set counts {}
+set sources {}
+set forces {}
+set gate_samples [dict create 0 {} 1 {} 2 {} 3 {}]
+set index 0
+foreach entry $gates {
+  lassign $entry name inst
+  set path "dut.[verilog_name $inst]"
+  set registers [expr {[dict exists $gated [$inst getName]] ? [dict get $gated [$inst getName]] : {}}]
+  set group [scan_clock_group $inst]
+  if {$group < 0} {
+    lappend faults "clock gate $name has no clock root"
+    set group 0
+  }
+  lappend names "\"$name\""
+  lappend counts [llength $registers]
+  lappend sources "\"[enable_sources $inst $chained]\""
+  lappend forces "    [expr {2 * $index}]: force $path.int_fwire_test = $path.SCE;"
+  lappend forces "    [expr {2 * $index + 1}]: force $path.int_fwire_test = 1'b1;"
+  dict lappend gate_samples $group "      gate_enable\[$index\] = $path.GATE;"
+  dict lappend gate_samples $group "      gate_test_enable\[$index\] = $path.SCE;"
+  dict lappend gate_samples $group "      gate_latch\[$index\] = $path.int_fwire_test;"
+  dict lappend gate_samples $group "      gate_changing\[$index\] = 0;"
+  foreach register $registers {
+    dict lappend gate_samples $group "      gate_changing\[$index\] += (dut.$register.D ^ dut.$register.Q) === 1'b1;"
+  }
+  incr index
+}
+
+set include [open $out_dir/gates.svh w]
+puts $include "localparam int GATES = [llength $gates];"
+puts $include "localparam string GATE_NAME \[GATES\] = '{\n  [join $names ",\n  "]};"
+puts $include "localparam int GATE_REGISTERS \[GATES\] = '{[join $counts {, }]};"
+puts $include "localparam string GATE_SOURCES \[GATES\] = '{\n  [join $sources ",\n  "]};"
+puts $include ""
+puts $include "logic gate_enable \[GATES\];"
+puts $include "logic gate_test_enable \[GATES\];"
+puts $include "logic gate_latch \[GATES\];"
+puts $include "int gate_changing \[GATES\];"
+puts $include ""
+puts $include "task automatic force_fault(input int fault);"
+puts $include "  case (fault)"
+puts $include [join $forces "\n"]
+puts $include "  endcase"
+puts $include "endtask"
+puts $include ""
+puts $include "task automatic sample_gates(input int group);"
+puts $include "  case (group)"
+foreach group {0 1 2 3} {
+  puts $include "    $group: begin"
+  puts $include [join [dict get $gate_samples $group] "\n"]
+  puts $include "    end"
+}
+puts $include "  endcase"
+puts $include "endtask"
+close $include
+
+set list [open $out_dir/gates.txt w]
+foreach entry $gates count $counts {
+  puts $list "[lindex $entry 0] $count"
+}
+close $list
+set used [llength [lsearch -all -not -exact $counts 0]]
+puts "clock gates: [llength $gates], $used above chain registers, $series registers behind two or more in series"
 
 if {[llength $faults] > 0} {
   puts "scan chains: [join $faults {; }]"

@@ -39,12 +39,15 @@ module scan_tb;
     .scan_clk3 (scan_clk[3])
   );
 
+  int shut_registers = 0;
+  int unknown_gate_registers = 0;
+
   `include "chains.svh"
 
   localparam int MARGIN = 64;
   localparam int WINDOW = 256;
 
-  typedef enum {SHIFT, LAST_SHIFT, CAPTURE} step_t;
+  typedef enum {SHIFT, ENTER_CAPTURE, CAPTURE, LEAVE_CAPTURE} step_t;
 
   logic [7:0] shifted_in [$];
   logic [7:0] unloaded [$];
@@ -55,10 +58,12 @@ module scan_tb;
   // Scan clock k rises at 10 k ns and falls half a period later. Inputs change
   // 4 ns after scan_clk0 rises, and outputs are strobed 1 ns before the next
   // cycle. Group g captures at 10 g ns, so its inputs are sampled 1 ns before.
-  // Group 0's are sampled at the end of the last shift cycle, after scan_en falls.
+  // scan_en changes only in a cycle without pulses, since it reaches the scan
+  // flops and clock gates up to 8 ns after its pad at the slow corner. Group
+  // 0's inputs are sampled at the end of the cycle in which scan_en falls.
   task automatic tester_cycle(input logic [7:0] scan_in, input step_t step, output logic [7:0] scan_out);
     fork
-      begin
+      if (step == SHIFT || step == CAPTURE) begin
         scan_clk[0] = 1;
         scan_clk[2] = 0;
         #10.0;
@@ -71,6 +76,11 @@ module scan_tb;
         scan_clk[3] = 1;
         scan_clk[1] = 0;
         #10.0;
+      end else begin
+        scan_clk[2] = 0;
+        #10.0;
+        scan_clk[3] = 0;
+        #30.0;
       end
       begin
         #4.0 sen_d0 = scan_in;
@@ -78,16 +88,18 @@ module scan_tb;
       begin
         #39.0 scan_out = res_d[7:0];
       end
-      if (step == LAST_SHIFT) begin
-        #35.0 scan_en = 0;
-        #4.0 sample_group(0);
+      if (step == ENTER_CAPTURE) begin
+        #4.0 scan_en = 0;
+        #35.0 sample_group(0);
       end
       if (step == CAPTURE) begin
         for (int group = 1; group < 4; group++) begin
           #9.0 sample_group(group);
           #1.0;
         end
-        #9.5 scan_en = 1;
+      end
+      if (step == LEAVE_CAPTURE) begin
+        #4.0 scan_en = 1;
       end
     join
   endtask
@@ -126,7 +138,7 @@ module scan_tb;
         $display("WINDOW closed %0.1f ns", $realtime);
         $finish;
       end
-      tester_cycle(bits, cycle == cycles - 1 ? LAST_SHIFT : SHIFT, scan_out);
+      tester_cycle(bits, SHIFT, scan_out);
       shifted_in.push_back(bits);
       unloaded.push_back(scan_out);
     end
@@ -149,7 +161,9 @@ module scan_tb;
     end
 
     // capture once, then unload
+    tester_cycle(8'h00, ENTER_CAPTURE, scan_out);
     tester_cycle(8'h00, CAPTURE, scan_out);
+    tester_cycle(8'h00, LEAVE_CAPTURE, scan_out);
     unloaded = {scan_out};
     for (int cycle = 1; cycle < LONGEST; cycle++) begin
       tester_cycle(8'h00, SHIFT, scan_out);
@@ -174,6 +188,8 @@ module scan_tb;
         fail($sformatf("chain %0d: %0d of %0d captured bits differ", k, bad, length));
     end
     $display("capture: %0d registers unloaded, %0d took an unknown input", registers, unknown);
+    $display("capture: %0d registers behind a shut clock gate, %0d behind an unknown one", shut_registers,
+             unknown_gate_registers);
 
     if (errors == 0)
       $display("SCAN PASS");
