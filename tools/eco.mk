@@ -108,3 +108,35 @@ metal-eco-layers: eco-gds
 	$(KIT_KLAYOUT) -r scripts/base_layers.py -rd base=$(FINAL_DIR)/ocala_fpr.gds \
 	  -rd changed=$(ECO_FINAL)/ocala_fpr.gds | tee $(ECO_DIR)/base_layers.txt
 	tail -n 1 $(ECO_DIR)/base_layers.txt | grep -q PASS
+
+# 3.1's final netlist against 3.0's with test_mode low, in eqcheck
+# Revision bit 0 is moved in a copy of 3.0's netlist as the ECO moves it, so
+# that the proof covers every other output. scan_en stays free.
+ECO_EQ_DIR = $(or $(realpath $(BUILD)),$(abspath $(BUILD)))/eqcheck/release_3_0_3_1
+eqcheck-filter = awk '/^ *(sg13g2_Corner|sg13g2_Filler[0-9]+|bondpad_70x70|sg13g2_fill_[0-9]+|sg13g2_decap_[0-9]+) / { skip = 1 } \
+  !skip { print } skip && /\);/ { skip = 0 }'
+
+.PHONY: eco-equiv-base
+
+eco-equiv-base:
+	test -f $(FINAL_DIR)/ocala_fpr.v && test -f $(ECO_FINAL)/ocala_fpr.v
+	rm -rf $(ECO_EQ_DIR)
+	mkdir -p $(ECO_EQ_DIR)/in
+	$(eqcheck-filter) $(FINAL_DIR)/ocala_fpr.v | python3 -c 'import re, sys; \
+	  text = sys.stdin.read(); \
+	  low = re.search(r"(u_metal_rev\.g_bit\[0\]\.u_low\s+)\(\.L_LO\(([^)]*)\)\);", text); \
+	  high = re.search(r"(u_metal_rev\.g_bit\[0\]\.u_high\s+)\(\.L_HI\(([^)]*)\)\);", text); \
+	  sys.exit("no revision bit 0 tie pair") if not (low and high) else None; \
+	  text = text.replace(low.group(0), low.group(1) + "();").replace(high.group(0), high.group(1) + "(.L_HI(" + low.group(2) + "));"); \
+	  sys.stdout.write(text)' > $(ECO_EQ_DIR)/in/reference.v
+	$(eqcheck-filter) $(ECO_FINAL)/ocala_fpr.v > $(ECO_EQ_DIR)/in/netlist.v
+	cp tools/eqcheck_pads.v $(ECO_EQ_DIR)/in/pads.v
+	gatesyn ref --top ocala_fpr $(addprefix --lib ,$(CELL_LIB) $(PAD_LIB) $(SRAM_LIBS)) \
+	  -o $(ECO_EQ_DIR)/rtl_reference.v --findings $(ECO_EQ_DIR)/rtl_reference.findings $(SYNTH_SOURCES) \
+	  > $(ECO_EQ_DIR)/rtl_reference.log 2>&1 || { tail -n 20 $(ECO_EQ_DIR)/rtl_reference.log; exit 1; }
+	cp $(ECO_EQ_DIR)/rtl_reference.v.boxes $(ECO_EQ_DIR)/in/reference.v.boxes
+	LIBS="$(CELL_LIB) $(SRAM_LIBS)" THREADS=$(THREADS) sh tools/eqcheck_job.sh $(ECO_EQ_DIR) \
+	  | sed -e "/^hints:/d" -e "s/^constants: .*/constants: {test_mode: 0}/" > $(ECO_EQ_DIR)/job.yaml
+	grep -q '^constants: {test_mode: 0}$$' $(ECO_EQ_DIR)/job.yaml
+	cd $(ECO_EQ_DIR) && eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; \
+	  grep -E 'Verdict' eqcheck.out || tail -n 20 eqcheck.out; exit $$status

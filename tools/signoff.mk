@@ -5,9 +5,10 @@ CHECK_DIR = $(BUILD)/checks/$(SIGNOFF_STAGE)
 SIGNOFF_OUT ?= $(BUILD)/signoff/run_$(SIGNOFF_STAGE)
 LAYOUT_TARGET = $(if $(filter final,$(SIGNOFF_STAGE)),gds,place)
 OWN_CHECKS = scan-sim reset-sim hold-buffers floorplan-check spare-distance
-# 3.1 also compares its GDS layers with 3.0's and simulates the enable faults
+# 3.1 also compares its GDS layers and netlist with 3.0's and simulates the
+# enable faults
 ifeq ($(RELEASE),3.1)
-OWN_CHECKS += metal-eco-layers gate-faults
+OWN_CHECKS += metal-eco-layers eco-equiv-base gate-faults
 endif
 # checks that read sign-off's results: the result port at the pads its
 # parasitics, the IR drop its activity, parasitics and memory views
@@ -120,14 +121,14 @@ ir-pictures: $(CHECK_DIR)/ir/ir_map_VDD.png $(CHECK_DIR)/ir/ir_map_VSS.png
 # A release over 10,000 cells leaves the extra rules out, so they run here on
 # a copy of the configuration that differs from it in that key alone.
 DRC_FULL_DIR = $(BUILD)/signoff/drc_full_config
-DRC_FULL_OUT = $(BUILD)/signoff/drc_full_$(SIGNOFF_STAGE)
+DRC_FULL_OUT = $(BUILD)/signoff/drc_full_$(subst /,_,$(SIGNOFF_STAGE))
 
 drc-full:
 	@$(layout-present)
 	mkdir -p $(DRC_FULL_DIR)
-	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/ocala_fpr.toml > $(DRC_FULL_DIR)/ocala_fpr.toml
-	grep -q '^extra_rules = true$$' $(DRC_FULL_DIR)/ocala_fpr.toml
-	signoff run $(DRC_FULL_DIR)/ocala_fpr.toml -D stage=$(SIGNOFF_STAGE) --only drc --out $(DRC_FULL_OUT)
+	sed 's/^extra_rules = false$$/extra_rules = true/' $(SIGNOFF_CONFIG) > $(DRC_FULL_DIR)/$(notdir $(SIGNOFF_CONFIG))
+	grep -q '^extra_rules = true$$' $(DRC_FULL_DIR)/$(notdir $(SIGNOFF_CONFIG))
+	signoff run $(DRC_FULL_DIR)/$(notdir $(SIGNOFF_CONFIG)) -D stage=$(SIGNOFF_STAGE) --only drc --out $(DRC_FULL_OUT)
 
 # from sources to a verdict
 # 3.1 and 3.0 are signed off here. 3.1 is built as the ECO on 3.0's final
