@@ -11,6 +11,9 @@ FIGURES = {
     "port-timing": r"^(PORT (PASS|FAIL)|worst|duty)",
     "host-sim": r"^(HOST (PASS|FAIL|violations|worst)|ERROR)",
     "spare-distance": r"^(spare cells|complete islands|distance largest|cells over|spare distance)",
+    "metal-eco-layers": r"^base layers: ",
+    "eco-equiv-base": r"Verdict",
+    "gate-faults": r"^(fault-free|fault runs|gate faults|GATE FAULTS|broken run)",
 }
 
 
