@@ -217,8 +217,14 @@ shifts and low captures. The four scan clocks run at 25 MHz and rise at 0,
 6 ns after ``scan_clk0`` rises at its pad and strobes every output in the
 first nanosecond after the next rise of ``scan_clk0``. ``scan_en`` is
 static within shift and within capture, where sign-off times each mode with
-it held, and the scan simulation changes it between the last shift pulse and
-the first capture pulse. A chain crosses from a later clock group to an earlier one only,
+it held. It reaches the scan flops and clock gates up to 7.77 ns after its pad
+at the slow corner, so it changes only in a tester cycle without scan clock
+pulses, 4 ns into that cycle. A capture is therefore the sequence: the last
+shift cycle, a cycle in which ``scan_en`` falls, one cycle with a pulse on
+each scan clock, a cycle in which ``scan_en`` rises, then the unload. The
+scan simulation of releases up to 3.0 changed ``scan_en`` 5 ns before the
+capture pulse and 0.5 ns before the first unload pulse, which fails with the
+layout's delays, so patterns made with that timing must not be used. A chain crosses from a later clock group to an earlier one only,
 so one shift cycle moves every chain by exactly one register. Shift through all
 eight chains and capture are simulated on the routed netlist (own scan shift
 simulation, W10).
@@ -467,6 +473,31 @@ registers are still masked. Every clock gate is held open in shift and
 capture, so the gated registers shift and capture on every pulse. The chain
 order is new, so the tester's chain map and mask come from 3.0's ``make
 scan-chains``. The fast-corner hold margin in shift and capture is +0.119 ns.
+
+Release 3.1
+-----------
+
+Release 3.1 is release 3.0 with changed metal and via layers only. The die,
+pads, pin order, cells and their places are 3.0's, and so are the function,
+the result port and its clocking, so the module designer needs no change.
+``ID`` reads 0x0F31.
+
+For the test engineer, every clock gate now takes ``scan_en`` alone as its
+test enable. In shift every gate is open, as before. In capture each gate
+follows its functional enable, which the loaded chains set, so a gated
+register whose enable is low keeps its loaded value. The capture response of
+3.1 therefore differs from that of 3.0 for the same loads, and patterns are
+made for each revision and chosen by the ``ID`` read over SPI before test
+mode is entered. The chain map and mask are unchanged from 3.0: the chains,
+their order, the scan-in and scan-out pads and the 640 masked SRAM read data
+registers are those of 3.0's ``make scan-chains``, and the ECO moves no
+register. The capture sequence with a cycle without pulses on each side of
+the capture (Scan test, above) is required.
+
+Sign-off's power check runs the functional workload only, so the capture
+power of 3.0 and 3.1 was not compared. A capture in 3.1 clocks fewer
+registers than in 3.0, since a shut gate holds its registers (4,059 of
+6,268 in one random load of run K3).
 
 Release 2.0
 -----------

@@ -1,6 +1,11 @@
 Trial metal fix on release 2.0
 ==============================
 
+The trial's patch (eco/metal_fix.patch) and configuration
+(signoff/ocala_fpr_metal_eco.toml) gave way to release 3.1, whose patch,
+ECO stage and configuration take the same make targets
+(runs/release_3_1.rst). The trial is kept in the history of the repository.
+
 The trial takes release 2.0's routed database and makes a fix with spare
 cells alone (the specification, Spare cells and metal revisions, Metal-only
 fix). It is not a release. Its parts are eco/metal_fix.patch, the ECO stage

@@ -623,6 +623,55 @@ The runs of release 3.0 follow.
      - ``make gds`` from synthesis on 4 threads
      - GDS file equal to W17's and to its manifest (f204d4ec5430dce2)
 
+
+.. list-table:: Release 3.1
+   :header-rows: 1
+
+   * - run
+     - commit, layout
+     - what
+     - result
+   * - E3
+     - before a78f11b, on L14
+     - ECO stage, test_mode pins onto the neighbouring scan_en branch
+     - 8 nets routed, no violation; two branches with 9 loads (finding H1); not taken
+   * - Z1
+     - before a78f11b, E3
+     - whole sign-off
+     - stopped once H1 was known
+   * - E4
+     - a78f11b, on L14
+     - ECO stage, branches with a free load
+     - 8 nets routed, no violation; flow timing equal to L14's; only metal and via layers differ
+   * - K3
+     - a78f11b, E4
+     - capture simulation with the gates, ``scan_en`` moved in cycles without pulses
+     - SCAN PASS; 4,059 registers behind a shut gate, 64 unknown captures
+   * - J1
+     - a78f11b, E4
+     - enable fault simulation, 16 loads
+     - 243 of 364 detected (stuck-at-0 76, stuck-at-1 167), 24 X only; update gates detected; PASS
+   * - J2
+     - a78f11b, L14
+     - the same on 3.0
+     - 0 of 364 detected; FAIL as it must
+   * - M5
+     - a78f11b, E4
+     - mutant: update gates' test pin tied high
+     - 0 of 16 detected; mutant caught
+   * - B2
+     - db95b72, E4 against L14
+     - equivalence with ``test_mode`` low
+     - EQUIVALENT; NOT-EQUIVALENT with ``test_mode`` free and the revision bit unmoved
+   * - Z2
+     - a78f11b, E4
+     - whole sign-off and own checks in the scratch build
+     - SIGNOFF FAIL on the record alone (no 3.1 rows yet), 30 passed; own checks pass; setup +0.810 ns, hold +0.119 ns, 86.82 mW, 663,789 um2; IR 0.49% VDD
+   * - D6
+     - db95b72, E4
+     - the kit's whole DRC deck
+     - stopped to give Z2 the cores; not run
+
 Records of the runs that decided something: placement.rst (P1 to P6),
 route.rst (F1), signoff.rst (W1 to W14, the whole sign-off runs and the
 layouts F2 to F6), review.rst (R1, R2), shot_count.rst (R3), mutants.rst (M1
@@ -633,4 +682,5 @@ layout_2_0.rst (L1 to L9, X3, X4), cts_estimate.rst (L10), metal_eco.rst
 (Y1 to Y3), release.rst (V1 to V4), reset_2_0.rst (N1), power_2_0.rst
 (Q1), enable_duty.rst (A1, A2), repair_buffers.rst (U1 to U3),
 reset_tree.rst (N2, N3), layout_3_0.rst (L11 to L14, W15), ir_load.rst (I2,
-I3) and power_3_0.rst (Q2).
+I3), power_3_0.rst (Q2) and release_3_1.rst (E3, E4, K3, J1, J2, M5, B2, Z1,
+Z2).

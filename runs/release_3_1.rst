@@ -1,0 +1,241 @@
+Release 3.1 runs
+================
+
+Release 3.1 is the metal-only change on release 3.0's final layout L14 that
+puts every clock gate's test enable on ``scan_en`` (the specification,
+Release 3.1). The runs below used the scratch build of L14, whose final DEF
+and GDS equal those of the release run W17.
+
+Plan review
+-----------
+
+The plan's review gave H1 to H3 (doc/design_review.rst). H1 and H2 changed
+the ECO stage and the scan benches before any run below was taken, except E3.
+
+E3 and E4, the ECO stage
+------------------------
+
+E3, an earlier form of the stage that was not committed, moved each OR2's
+``test_mode`` pin onto the ``scan_en`` branch at its other input. The stage
+routed 8 nets with no violation, but the branches ``net10843`` and
+``net8727`` then had 9 loads, over the fanout limit of 8 (finding H1).
+Sign-off's electrical check in a first whole run on E3 (Z1) passed its 37
+items and did not report the two nets, whose cause was not looked into. Z1
+was stopped once H1 was known.
+
+E4 (a78f11b) takes the nearest branch of the same polarity with a free load
+where the cell's own branch has 8:
+
+.. code-block:: text
+
+   eco: revision bit 0 on u_core.u_regs.u_metal_rev.g_bit\[0\].u_high
+   eco: _2248_ (sg13g2_or2_1) pin B from net6163 to net9712, 125 gates
+   eco: u_core.u_gaphist._0937_ (sg13g2_or2_1) pin A from net6172 to net9111, 17 gates
+   eco: u_core.u_rx_fifo._0284_ (sg13g2_or2_2) pin A from net6167 to net9064, 8 gates
+   eco: u_core.u_tx._1251_ (sg13g2_or2_1) pin A from net6172 to net8845, 32 gates
+   eco: test enable of 182 clock gates on scan_en through 4 cells
+   eco: 8 nets routed again: u_core.u_regs._044_ net6163 net6167 net6172 net8845 net9064 net9111 net9712
+   [INFO DRT-0199]   Number of violations = 0.
+   eco: worst setup slack 1.241 ns, worst hold slack 0.120 ns
+
+The netlist change, as the final netlists of L14 and E4 give it:
+
+.. code-block:: text
+
+   sg13g2_or2_1 _2248_ (.A(net9712), .B(net6163), ...      3.0
+   sg13g2_or2_1 _2248_ (.A(net9712), .B(net9712), ...      3.1
+   u_core.u_gaphist._0937_  .A(net6172)  ->  .A(net9111)
+   u_core.u_rx_fifo._0284_  .A(net6167)  ->  .A(net9064)
+   u_core.u_tx._1251_       .A(net6172)  ->  .A(net8845)
+   u_core.u_regs.u_metal_rev.g_bit[0]: u_low/L_LO  ->  u_high/L_HI
+
+The flow's timing of E4 equals L14's (setup +1.241 ns slow, hold +0.120 ns
+fast, flow extraction). Every GDS layer was compared with L14's by ``make
+metal-eco-layers``: only Metal2 to Metal5, Via1 to Via4 and the fill of
+Metal2 to Metal5 differ (Metal5 fill most, 2,920 shapes), and the run ends
+``base layers: PASS (only metal and via layers differ)``. The GDS fill took
+630 s.
+
+K3, capture simulation with the gates
+-------------------------------------
+
+``make scan-sim`` on E4, with the capture samples that follow the gates and
+``scan_en`` changed only in cycles without pulses:
+
+.. code-block:: text
+
+   chain 0: 784 registers, 849 bits shifted through
+   capture: 6268 registers unloaded, 64 took an unknown input
+   capture: 4059 registers behind a shut clock gate, 0 behind an unknown one
+   SCAN PASS
+
+On L14 the same bench gives 640 unknown captures and no shut gate, since
+every gate is open in capture there. On a copy of L14's netlist rewired by
+hand as E4 is, the old samples (the data input of every register) failed on
+1,943 of 6,268 captured bits, which shows that the gated captures are
+checked.
+
+J1 and J2, enable fault simulation
+----------------------------------
+
+``make gate-faults``: 16 random chain loads (seed 1), a stuck-at-0 and a
+stuck-at-1 on the enable pin of each of the 182 gates, one at a time, with
+the fault-free machine run with the kit's memory models and with the idle
+stand-in, whose unloads were equal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - netlist
+     - detected
+     - stuck-at-0
+     - stuck-at-1
+     - X only
+     - missed
+     - verdict
+   * - J1
+     - E4 (3.1)
+     - 243 of 364
+     - 76 of 182
+     - 167 of 182
+     - 24
+     - 97
+     - PASS, the 8 update gates' stuck-at-0 detected
+   * - J2
+     - L14 (3.0)
+     - 0 of 364
+     - 0 of 182
+     - 0 of 182
+     - 0
+     - 364
+     - FAIL, the 8 update gates' stuck-at-0 missed
+
+J1's 364 fault rows took 1,371 s and J2's 808 s, 6 at a time beside other
+runs. J2 fails as it must: with the test pin held high in capture no enable
+fault changes the gate's latch. The
+faults that J1 misses, with the cause that the fault-free run shows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - gates
+     - fault
+     - count
+     - cause
+   * - SRAM read capture (12)
+     - both
+     - 24, X only
+     - the registers behind them take the memory output, unknown in test
+       mode (finding H3); covered by BIST
+   * - row buffer columns
+     - stuck-at-0
+     - 53 of 64
+     - enable 0 in all 16 loads: it decodes a row buffer bank and column
+       from many register bits
+   * - transmitter FIFO entries
+     - stuck-at-0
+     - 24 of 32
+     - enable 0 in all loads: a write to that entry, decoded from the write
+       pointer
+   * - gap histogram bins and snapshot
+     - stuck-at-0
+     - 11 of 17
+     - enable 0 in all loads: a gap in that bin, or the shot end
+   * - receive FIFO entries
+     - stuck-at-0
+     - 5 of 8
+     - enable 0 in all loads: a write to that entry
+   * - censor frame settings
+     - stuck-at-0
+     - 1
+     - enable 0 in all loads: pixel 0 in the rate stage
+   * - result pipeline, mbist run
+     - stuck-at-1
+     - 2
+     - enable 1 in all 16 loads (any of several valid bits, or the sequencer
+       not idle)
+   * - issue shot registers
+     - stuck-at-1
+     - 1
+     - shut in 4 loads, but no register behind it would have changed
+
+No enable comes from a memory output or a register outside the chains. The
+stuck-at-0 misses need loads that decode one entry or column each, which
+random loads reach rarely, and a pattern generator would target them.
+
+M5, mutant on the test enable's connection
+------------------------------------------
+
+``make gate-test-mutant`` ties the test pin of the 8 update gates high in a
+copy of E4's netlist, as release 3.0 holds it in capture, and runs the fault
+simulation on their 16 faults: M1_RESULT.
+
+Z2, sign-off of E4 in the scratch build
+---------------------------------------
+
+Z2 ran ``signoff run signoff/ocala_fpr_v3_1.toml`` on E4 and the own checks
+as ``make signoff`` runs them, in the scratch build of L14, beside the fault
+simulations and CI. It is not a release run: the layout was not rebuilt from
+a fresh clone, and the lock of the working checkout was compared.
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 599 s
+   PASS  equiv        6 of 6 items passed, 324 s
+   PASS  rtl          7 of 7 items passed, 1408 s
+   PASS  lvs          25 of 25 items passed, 2517 s
+   PASS  drc          3 of 3 items passed, 3186 s
+   PASS  goals        6 of 6 items passed, 0 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for ocala_fpr-v3_1: run once with --record, and commit it
+   figures: ... synth_cells=20306 cell_area_um2=6.6379e+05 power_mw=86.815
+            setup_slack_ns=0.81023 hold_slack_ns=0.11857 ...
+   SIGNOFF FAIL ocala_fpr-v3_1 (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
+
+Every check but the record passed, and so did every own check
+(``signoff summary: FAIL`` on the record alone). The summary script first
+stopped on the three new checks, which it had no report lines for, and was
+given them before this summary. The record fails because 3.1 has no rows
+in runs/signoff.csv yet, which a whole run with ``--record`` writes. The
+figures equal W17's on 3.0 to the digits shown, except synthesis (20,306
+cells of the patched RTL against 20,280), as a change of eight nets' wiring
+leads one to expect. The own checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan simulation
+     - chains of 784 and 783, SCAN PASS (K3)
+   * - reset simulation
+     - RESET PASS, ``ID`` 0x0F31
+   * - hold buffers
+     - 3,130, 4.49% of the cell area
+   * - floorplan check
+     - pass: 53.24% placed utilization, 54.60% routed, chains spread 1, 4
+       revision pairs with one cell in use, 236 spare flops on their ties
+   * - spare distance
+     - largest 190.5 um, PASS
+   * - GDS layers against L14
+     - only metal and via layers differ, PASS
+   * - equivalence with L14 (B2, run beside Z2)
+     - EQUIVALENT with ``test_mode`` low
+   * - port timing
+     - PORT PASS; slow setup +2.614 ns, hold +1.478 ns over 2.0 ns; fast
+       +3.840 ns, +1.634 ns
+   * - host simulation with SDF
+     - HOST PASS, 0 setup and 0 hold violations
+   * - IR drop
+     - 0.49% on VDD (5.84 mV) and 0.29% on VSS (3.54 mV) at 1.25 x 80.3 mW of functional peak; shift 24.1 mW. runs/ir_map_VDD.png and runs/ir_map_VSS.png are drawn from this run
+   * - enable fault simulation
+     - J1, PASS
+
+The mutant check drew the same two test-mode survivors as 3.0's runs: a row
+buffer gate's test pin stuck at 0 and the scan-out multiplexer's select.
+Both act only in test mode, where the scan shift simulation covers them.
+Sign-off took 53 minutes, longer than W17's, because the fault simulations,
+CI and the first minutes of the whole DRC deck D6 ran beside it. D6 was
+stopped before its end and is not a result.
+

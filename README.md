@@ -14,9 +14,20 @@ doc/integration.rst, and its releases in doc/releases.rst.
 
 ![Routed layout of release 3.0, run L14](runs/layout_routed.png)
 
+## Release 3.1, in progress
+
+Release 3.1 is a metal-only change on 3.0's routed database that puts every
+clock gate's test enable on `scan_en` alone, so that scan capture tests the
+gates' enables (the Ocala-FPR specification, Release 3.1). `make signoff` now
+builds 3.0 and this change and signs off 3.1; `RELEASE=3.0` signs off 3.0.
+3.1 is not yet released: its sign-off so far is run Z2 on a scratch build of
+3.0's layout (runs/release_3_1.rst), not a release run from a fresh clone, and
+its hand-off, whole DRC deck and rebuild are still to run. Until then 3.0
+below is the released design.
+
 ## Release 3.0
 
-Release 3.0 is the current design, a new base layer set for the package and
+Release 3.0 is the released design, a new base layer set for the package and
 board of 1.0 to 2.0, with the function, ports and pins of 2.0. It gates the
 clock of registers that load seldom (84% of the registers sit behind a clock
 gate, against 41%), writes the high half of a pixel's state only when it
@@ -99,11 +110,11 @@ part of the repository.
 
 | command | result |
 |---|---|
-| `sh .ci/run` | the test: bench, mutants and coverage, the trial fix's bench, flow through global placement with its checks, equivalence, early sign-off, floorplan check |
-| `make signoff` | release 3.0 from synthesis to GDS, 1.0's rebuilt layout for the frozen outline, sign-off and the own checks; `SIGNOFF_FLAGS=--release` applies the release bars; `RELEASE=2.0`, `1.1` or `1.0` signs off that release in a work tree of its commit |
+| `sh .ci/run` | the test: bench, mutants and coverage, 3.1's bench on its patched sources, flow through global placement with its checks, equivalence, early sign-off, floorplan check |
+| `make signoff` | release 3.0 from synthesis to GDS, then 3.1 as its metal-only ECO, sign-off of 3.1 and its own checks (with the GDS layer compare, the proof against 3.0's netlist and the enable fault simulation); `SIGNOFF_FLAGS=--release` applies the release bars; `RELEASE=3.0` signs off 3.0 with 1.0's rebuilt layout for the frozen outline; `RELEASE=2.0`, `1.1` or `1.0` signs off that release in a work tree of its commit |
 | `make handoff` | after `make signoff`: GDS, LEF, Liberty, netlists, SPEF, SDC, IR reports, pinout and BIST logs in build/handoff, read back against sign-off, with a manifest |
 | `make drc-full` | sign-off's DRC with the kit's extra rules on the final GDS (over an hour) |
-| `make metal-eco`, `make metal-eco-layers`, `make metal-eco-signoff` | the trial metal fix on 3.0's routed database, its GDS layers against 3.0's, and its sign-off checks |
+| `make metal-eco`, `make metal-eco-layers`, `make eco-equiv-base`, `make gate-faults`, `make gate-test-mutant` | release 3.1 on 3.0's routed database, its GDS layers against 3.0's, its netlist against 3.0's with `test_mode` low, the enable fault simulation, and its mutant |
 | `make release-build`, `make release-hashes` | 1.0 and 1.1 rebuilt from their commit, and their DEF and GDS compared with runs/release_hashes.csv |
 | `make reset-network`, `make power-breakdown`, `make enable-duty` | the core reset's insertion delay and recovery, and power by group, on the final layout; clock gate duties and state writes in the workload on the RTL |
 | `make port-timing`, `make host-sim`, `make bist-sim` | the result port against its targets, the host's capture at the pads, and BIST on the routed netlist |
