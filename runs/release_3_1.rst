@@ -239,3 +239,20 @@ Sign-off took 53 minutes, longer than W17's, because the fault simulations,
 CI and the first minutes of the whole DRC deck D6 ran beside it. D6 was
 stopped before its end and is not a result.
 
+N4, core reset network of E4
+----------------------------
+
+``make reset-network`` on E4 with Z2's parasitics:
+
+.. code-block:: text
+
+   corner           mode       pins  earliest    latest  spread        levels check      recovery   removal
+   slow_1p08V_125C  func        783     1.642     2.093   0.451         9/9/9 recovery      3.786     1.560
+   slow_1p08V_125C  capture     783     3.789     4.240   0.451      21/21/21 max_delay    15.501      none
+   fast_1p32V_m40C  func        783     0.658     0.820   0.162         9/9/9 recovery      6.387     0.583
+   fast_1p32V_m40C  capture     783     1.536     1.698   0.162      21/21/21 max_delay    18.209      none
+
+The spread is 3.0's (0.451 ns). Recovery at the slow corner reads +3.786 ns
+against W17's +3.788 ns, and removal at the fast corner +0.583 ns against
++0.582 ns, within the 2 ps that the two runs' extractions differ by.
+

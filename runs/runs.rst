@@ -667,6 +667,10 @@ The runs of release 3.0 follow.
      - a78f11b, E4
      - whole sign-off and own checks in the scratch build
      - SIGNOFF FAIL on the record alone (no 3.1 rows yet), 30 passed; own checks pass; setup +0.810 ns, hold +0.119 ns, 86.82 mW, 663,789 um2; IR 0.49% VDD
+   * - N4
+     - a95a951, E4
+     - ``make reset-network`` with Z2's parasitics
+     - spread 0.451 ns, recovery +3.786 ns (slow), removal +0.583 ns (fast)
    * - D6
      - db95b72, E4
      - the kit's whole DRC deck
@@ -683,4 +687,4 @@ layout_2_0.rst (L1 to L9, X3, X4), cts_estimate.rst (L10), metal_eco.rst
 (Q1), enable_duty.rst (A1, A2), repair_buffers.rst (U1 to U3),
 reset_tree.rst (N2, N3), layout_3_0.rst (L11 to L14, W15), ir_load.rst (I2,
 I3), power_3_0.rst (Q2) and release_3_1.rst (E3, E4, K3, J1, J2, M5, B2, Z1,
-Z2).
+Z2, N4).
