@@ -14,6 +14,7 @@ FIGURES = {
     "metal-eco-layers": r"^base layers: ",
     "eco-equiv-base": r"Verdict",
     "gate-faults": r"^(fault-free|fault runs|gate faults|GATE FAULTS|broken run)",
+    "scan-sim-timed": r"^(sdf |timing checks|scan timed|capture: \d+ registers|SCAN (PASS|FAIL)|ERROR|no layout)",
 }
 
 

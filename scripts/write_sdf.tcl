@@ -30,10 +30,16 @@ set bist_arcs [regsub -all -line {^(\s*)\(IOPATH ([AB])_CLK (\2_DOUT\[[0-9]+\]) 
   "&\n\\1(IOPATH \\2_BIST_CLK \\3 \\4" text]
 
 # scan inputs
-# scan_en is held low, so a scan flop never selects SCD. Where a chain passes
-# from the SPI clock to clk_core, the SPI side would still be checked against
-# clk_core, so these checks are left out.
-set scan_checks [regsub -all -line {^\s*\((SETUP|HOLD) \((pos|neg)edge SCD\) .*\n} $text "" text]
+# In the functional and BIST runs scan_en is held low, so a scan flop never
+# selects SCD. Where a chain passes from the SPI clock to clk_core, the SPI
+# side would still be checked against clk_core, so these checks are left out.
+# The scan runs keep them.
+set keep_scan_checks [expr {[info exists ::env(SDF_SCAN_CHECKS)] && $::env(SDF_SCAN_CHECKS) eq "keep"}]
+if {$keep_scan_checks} {
+  set scan_checks [regexp -all -line {^\s*\((SETUP|HOLD) \((pos|neg)edge SCD\) } $text]
+} else {
+  set scan_checks [regsub -all -line {^\s*\((SETUP|HOLD) \((pos|neg)edge SCD\) .*\n} $text "" text]
+}
 
 if {$bist_arcs == 0 || $scan_checks == 0} {
   puts "Error: write_sdf.tcl: $bist_arcs BIST clock arcs, $scan_checks scan input checks"
@@ -42,4 +48,8 @@ if {$bist_arcs == 0 || $scan_checks == 0} {
 set channel [open $sdf w]
 puts -nonewline $channel $text
 close $channel
-puts "sdf $corner: $bist_arcs BIST clock arcs added, $scan_checks scan input checks left out, $sdf"
+if {$keep_scan_checks} {
+  puts "sdf $corner: $bist_arcs BIST clock arcs added, $scan_checks scan input checks kept, $sdf"
+} else {
+  puts "sdf $corner: $bist_arcs BIST clock arcs added, $scan_checks scan input checks left out, $sdf"
+}

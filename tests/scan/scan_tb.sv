@@ -116,6 +116,8 @@ module scan_tb;
     int registers;
     logic [7:0] scan_out;
     string vcd;
+    string unload_file;
+    bit timed;
 
     // chip reset, released for the whole test
     #20.0 rst_n = 1;
@@ -170,6 +172,21 @@ module scan_tb;
       unloaded.push_back(scan_out);
     end
 
+    // unload for the comparison of timed and zero-delay runs
+    if ($value$plusargs("unload=%s", unload_file)) begin
+      int file;
+      file = $fopen(unload_file, "w");
+      for (int k = 0; k < 8; k++)
+        for (int cycle = 0; cycle < CHAIN_LENGTH[k]; cycle++)
+          $fdisplay(file, "%0d %0d %b", k, CHAIN_LENGTH[k] - cycle, unloaded[cycle][k]);
+      $fclose(file);
+    end
+
+    // The sampled inputs stand for the capture only without delays. With
+    // SDF, data launched by an earlier group in the capture cycle reaches a
+    // later group after its sample point but before its delayed clock, so a
+    // timed run is judged by its unload against the zero-delay run's.
+    timed = $test$plusargs("timed");
     unknown = 0;
     registers = 0;
     for (int k = 0; k < 8; k++) begin
@@ -184,8 +201,10 @@ module scan_tb;
         if (unloaded[cycle][k] !== captured[k][length - cycle])
           bad++;
       end
-      if (bad > 0)
+      if (bad > 0 && !timed)
         fail($sformatf("chain %0d: %0d of %0d captured bits differ", k, bad, length));
+      if (timed)
+        $display("capture: chain %0d, %0d of %0d unloaded bits differ from the sampled inputs", k, bad, length);
     end
     $display("capture: %0d registers unloaded, %0d took an unknown input", registers, unknown);
     $display("capture: %0d registers behind a shut clock gate, %0d behind an unknown one", shut_registers,
