@@ -10,9 +10,10 @@ OWN_CHECKS = scan-sim reset-sim hold-buffers floorplan-check spare-distance
 ifeq ($(RELEASE),3.1)
 OWN_CHECKS += metal-eco-layers eco-equiv-base gate-faults
 endif
-# checks that read sign-off's results: the result port at the pads its
-# parasitics, the IR drop its activity, parasitics and memory views
-LATE_CHECKS = port-timing host-sim ir-drop
+# checks that read sign-off's results: the result port at the pads and the
+# timed scan simulation its parasitics, the IR drop its activity, parasitics
+# and memory views
+LATE_CHECKS = port-timing host-sim scan-sim-timed ir-drop
 
 # The layout is read as it stands and never remade here, since its make
 # rules would run the flow again.

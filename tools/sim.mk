@@ -129,3 +129,65 @@ bist-sim-fault:
 	  && grep -q '^BIST FAIL: $(BIST_FAULT)$$' $(BIST_FAULT_LOG) \
 	  && echo "BIST FAULT FOUND: $(BIST_FAULT) alone" && exit 0; \
 	  echo "BIST FAULT MISSED: $(BIST_FAULT) at address $(BIST_FAULT_ADDRESS), bit $(BIST_FAULT_BIT)"; exit 1
+
+# shift and capture with SDF at both corners
+# The delays are written as for BIST, with scan_en free and the scan input
+# checks kept. A
+# timed run passes when its chains shift, no timing check fires outside a
+# synchroniser's first stage, and its unload equals the zero-delay run's bit
+# for bit.
+SCAN_TIMED_DIR ?= $(CHECK_DIR)/scan_timed
+SCAN_TIMED_BENCH ?= $(SOURCE_DIR)/tests/scan/scan_tb.sv
+SCAN_TIMED_THREADS ?= 2
+SCAN_TIMED_SIM = $(POPPY) sim --seed $(SIM_SEED) --threads $(SCAN_TIMED_THREADS) --build-threads $(SCAN_TIMED_THREADS) \
+  --top scan_tb +incdir+$(CHECK_DIR)/scan $(SCAN_TIMED_BENCH) $(LAYOUT_DIR)/ocala_fpr.v $(SIM_MODELS)
+scan-timed-lines = grep -E '^(chain|capture|ERROR|SCAN)' $(1)
+
+.PHONY: scan-sim-timed scan-sim-zero-delay scan-sim-timed-fault $(addprefix scan-sim-timed-,$(BIST_CORNERS))
+
+scan-sim-timed: $(addprefix scan-sim-timed-,$(BIST_CORNERS))
+
+scan-sim-zero-delay: scan-chains
+	mkdir -p $(SCAN_TIMED_DIR)
+	$(SCAN_TIMED_SIM) -nospecify +unload=$(SCAN_TIMED_DIR)/unload_zero_delay.txt \
+	  > $(SCAN_TIMED_DIR)/scan_sim_zero_delay.log 2>&1; \
+	  status=$$?; $(call scan-timed-lines,$(SCAN_TIMED_DIR)/scan_sim_zero_delay.log); \
+	  grep -q '^SCAN PASS' $(SCAN_TIMED_DIR)/scan_sim_zero_delay.log && exit $$status; exit 1
+
+$(addprefix scan-sim-timed-,$(BIST_CORNERS)): scan-sim-timed-%: scan-sim-zero-delay
+	test -f $(SIGNOFF_RUN)/parasitics/$*.spef
+	LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) SDF_SDC=$(abspath $(SOURCE_DIR)/tests/scan/scan_sdf.sdc) \
+	  SDF_SPEF=$(abspath $(SIGNOFF_RUN)/parasitics/$*.spef) SDF_FILE=$(abspath $(SCAN_TIMED_DIR)/ocala_fpr_$*.sdf) \
+	  SDF_SCAN_CHECKS=keep $(PNR_RUN) RUN_SCRIPT=$(abspath scripts/write_sdf.tcl) RUN_LOG_NAME_STEM=write_sdf_$* \
+	  LOG_DIR=$(abspath $(SCAN_TIMED_DIR)) CORNERS=$(firstword $(subst _, ,$*)) NUM_CORES=$(SCAN_TIMED_THREADS) \
+	  > /dev/null || { tail -n 20 $(SCAN_TIMED_DIR)/write_sdf_$*.log; exit 1; }
+	grep '^sdf ' $(SCAN_TIMED_DIR)/write_sdf_$*.log
+	$(SCAN_TIMED_SIM) +timed +unload=$(SCAN_TIMED_DIR)/unload_$*.txt \
+	  -sdf $(BIST_DELAYS_$*):scan_tb.dut=$(SCAN_TIMED_DIR)/ocala_fpr_$*.sdf \
+	  -tchk_report $(SCAN_TIMED_DIR)/timing_checks_$*.txt > $(SCAN_TIMED_DIR)/scan_sim_$*.log 2>&1; \
+	  status=$$?; $(call scan-timed-lines,$(SCAN_TIMED_DIR)/scan_sim_$*.log); \
+	  $(call bist-timing,$(SCAN_TIMED_DIR)/timing_checks_$*.txt); timing=$$?; \
+	  bits=$$(wc -l < $(SCAN_TIMED_DIR)/unload_zero_delay.txt); \
+	  lines=$$(wc -l < $(SCAN_TIMED_DIR)/unload_$*.txt); \
+	  differ=$$(paste -d ' ' $(SCAN_TIMED_DIR)/unload_zero_delay.txt $(SCAN_TIMED_DIR)/unload_$*.txt \
+	    | awk '$$1 != $$4 || $$2 != $$5 || $$3 != $$6' | wc -l); \
+	  echo "scan timed $*: $$differ of $$bits unloaded bits differ from the zero-delay run ($$lines read)"; \
+	  grep -q '^SCAN PASS' $(SCAN_TIMED_DIR)/scan_sim_$*.log && test $$timing -eq 0 && test $$bits -gt 0 \
+	    && test $$lines -eq $$bits && test $$differ -eq 0 && exit $$status; exit 1
+
+# The bench with scan_en falling 5 ns before group 0's capture pulse and rising
+# 0.5 ns before the first unload pulse, as 3.0's bench had it, must fail at the
+# slow corner.
+SCAN_EDGE_FAULT_DIR ?= $(CHECK_DIR)/scan_edge_fault
+
+scan-sim-timed-fault: scan-chains
+	rm -rf $(SCAN_EDGE_FAULT_DIR)
+	mkdir -p $(SCAN_EDGE_FAULT_DIR)
+	cp $(SOURCE_DIR)/tests/scan/scan_tb.sv $(SCAN_EDGE_FAULT_DIR)/scan_tb.sv
+	patch -s $(SCAN_EDGE_FAULT_DIR)/scan_tb.sv < $(SOURCE_DIR)/tests/scan/scan_en_late.patch
+	$(MAKE) --no-print-directory scan-sim-timed-slow_1p08V_125C SCAN_TIMED_DIR=$(SCAN_EDGE_FAULT_DIR) \
+	  SCAN_TIMED_BENCH=$(SCAN_EDGE_FAULT_DIR)/scan_tb.sv > $(SCAN_EDGE_FAULT_DIR)/run.log 2>&1; \
+	  status=$$?; grep -E '^(SCAN|scan timed|timing checks)' $(SCAN_EDGE_FAULT_DIR)/run.log; \
+	  grep -q '^SCAN PASS' $(SCAN_EDGE_FAULT_DIR)/scan_sim_zero_delay.log \
+	  && grep -q '^scan timed slow_1p08V_125C: [1-9][0-9]* of [1-9][0-9]* unloaded bits differ' $(SCAN_EDGE_FAULT_DIR)/run.log \
+	  && test $$status -ne 0 && echo "SCAN EDGE FAULT CAUGHT" && exit 0; echo "SCAN EDGE FAULT MISSED"; exit 1
