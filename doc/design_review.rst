@@ -578,8 +578,9 @@ netlist, SPEF and database as evidence. The plan was then fixed as stated.
      - ``scan_en`` changes only in a tester cycle without scan clock pulses,
        4 ns into it, before and after every capture. The scan and fault
        benches and the integration notes follow that sequence.
-     - the scan simulation with the new sequence; a scan simulation with SDF
-       at both corners is not yet part of the checks (listed)
+     - the scan simulation with the new sequence; ``make scan-sim-timed``
+       with SDF at both corners, whose unload equals the zero-delay run's
+       (K4), and fails with the old edges (K5)
    * - H3
      - The 12 SRAM read-capture gates load only the 640 masked ``rdata``
        registers, whose data is unknown in test mode, so neither stuck value

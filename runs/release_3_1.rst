@@ -169,7 +169,58 @@ M5, mutant on the test enable's connection
 
 ``make gate-test-mutant`` ties the test pin of the 8 update gates high in a
 copy of E4's netlist, as release 3.0 holds it in capture, and runs the fault
-simulation on their 16 faults: M1_RESULT.
+simulation on their 16 faults. Every fault is missed, so the check fails and
+the mutant is caught:
+
+.. code-block:: text
+
+   mutant: test enable of 8 clock gates tied high
+   fault runs: 16 in 63 s, 4 at a time
+   gate faults: 0 of 16 detected (stuck-at-0 0 of 8, stuck-at-1 0 of 8), 0 X only, 16 missed
+   GATE FAULTS FAIL: 8 of 8 listed stuck-at-0 faults missed (*u_slice_*.u_update_gate*)
+   GATE MUTANT CAUGHT
+
+K4 and K5, scan simulation with SDF
+-----------------------------------
+
+Finding H2 asked for the scan simulation with layout delays, since the
+zero-delay run cannot see a late ``scan_en``. ``make scan-sim-timed`` writes
+the SDF of E4 from Z2's parasitics, one corner a session, and runs the scan
+bench with the slow corner's maximum and the fast corner's minimum delays. A
+timed run must shift every chain, fire no timing check outside a
+synchroniser's first stage, and unload exactly what a zero-delay run of the
+same bench unloads. K4 on 3e6044c:
+
+.. code-block:: text
+
+   sdf slow: 768 BIST clock arcs added, 26032 scan input checks kept
+   timing checks: 0 on synchroniser first stages, 0 others
+   scan timed slow_1p08V_125C: 0 of 6268 unloaded bits differ from the zero-delay run (6268 read)
+   sdf fast: 768 BIST clock arcs added, 26032 scan input checks kept
+   timing checks: 0 on synchroniser first stages, 0 others
+   scan timed fast_1p32V_m40C: 0 of 6268 unloaded bits differ from the zero-delay run (6268 read)
+
+K5 (``make scan-sim-timed-fault``) applies tests/scan/scan_en_late.patch to a
+copy of the bench: ``scan_en`` falls 5 ns before group 0's capture pulse and
+rises 0.5 ns before the first unload pulse, as 3.0's bench had it. At the
+slow corner ``scan_en`` reaches the farthest scan flops about 7.7 ns after
+its pad, behind the hold buffers of the shift repair, while group 0's clock
+arrives about 3.4 ns after its pad. The check fails as it must:
+
+.. code-block:: text
+
+   timing checks: 0 on synchroniser first stages, 13 others
+   scan timed slow_1p08V_125C: 976 of 6268 unloaded bits differ from the zero-delay run (6268 read)
+   SCAN EDGE FAULT CAUGHT
+
+The first form of the target wrote the SDF with the capture constraints, as
+the BIST run does with its own. Their case analysis holds ``scan_en`` low,
+and the layout tool then writes zero delays for every cell on the
+``scan_en`` tree. That form passed K5's bench too. A probe of one row buffer
+register showed its ``SCE`` pin 0.3 ns after the pad, against 7.7 ns in
+static timing. tests/scan/scan_sdf.sdc now holds only ``test_mode`` high, and
+the runs above use it. The timed runs take about 8 minutes and are among the
+late checks of ``make signoff``.
 
 Z2, sign-off of E4 in the scratch build
 ---------------------------------------

@@ -675,6 +675,14 @@ The runs of release 3.0 follow.
      - db95b72, E4
      - the kit's whole DRC deck
      - stopped to give Z2 the cores; not run
+   * - K4
+     - 3e6044c, E4
+     - scan simulation with SDF at both corners against the zero-delay run
+     - 0 of 6,268 unloaded bits differ at the slow and the fast corner, no timing-check violation; an earlier form with the capture constraints' SDF had no delays on the ``scan_en`` tree and is not a result
+   * - K5
+     - 3e6044c, E4
+     - the same with ``scan_en`` next to the pulses, as 3.0's bench had it
+     - 976 of 6,268 bits differ, 13 timing-check violations; fault caught
 
 Records of the runs that decided something: placement.rst (P1 to P6),
 route.rst (F1), signoff.rst (W1 to W14, the whole sign-off runs and the
