@@ -22,7 +22,7 @@ else ifeq ($(filter 1.0 1.1 2.0,$(RELEASE)),)
 $(error RELEASE is 3.1, 3.0, 2.0, 1.1 or 1.0)
 endif
 
-.PHONY: all ci readme-picture
+.PHONY: all ci readme-picture eco-picture
 all: place
 
 include tools/synth.mk
@@ -44,10 +44,17 @@ ci:
 	sh .ci/run
 
 # the README's layout pictures, made from the placed and routed databases' pictures
-readme-picture: picture route-picture
+readme-picture: picture route-picture eco-picture
 	convert $(BUILD)/place/ocala_fpr_cells.png -resize 480x -colors 64 runs/layout_placed.png
 	convert $(BUILD)/final/ocala_fpr.png -resize 480x -colors 64 runs/layout_routed.png
 	convert $(BUILD)/final/ocala_fpr_spares.png -resize 960x -colors 16 runs/layout_spares.png
+	convert $(ECO_FINAL)/ocala_fpr.png -resize 480x -colors 64 runs/layout_routed_3_1.png
+
+# routed layout of 3.1
+eco-picture: $(ECO_FINAL)/ocala_fpr.def
+	QT_QPA_PLATFORM=offscreen $(PNR_RUN) RUN_SCRIPT=$(abspath flow/picture.tcl) \
+	  RUN_LOG_NAME_STEM=6_picture_eco OPENROAD_EXE=$(shell command -v $(PICTURE_TOOL)) \
+	  LAYOUT_DIR=$(abspath $(ECO_FINAL))
 
 # earlier releases
 # 1.0 and 1.1 come from the commit of the 1.1 release, whose sources and
