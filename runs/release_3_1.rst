@@ -290,6 +290,25 @@ Sign-off took 53 minutes, longer than W17's, because the fault simulations,
 CI and the first minutes of the whole DRC deck D6 ran beside it. D6 was
 stopped before its end and is not a result.
 
+Z4, the record rows
+-------------------
+
+Z4 ran the whole sign-off of E4 once more with ``--record``, in the scratch
+build, to write 3.1's rows into runs/signoff.csv. It took 47 minutes:
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 447 s
+   PASS  rtl          7 of 7 items passed, 1179 s
+   PASS  lvs          25 of 25 items passed, 2156 s
+   PASS  drc          3 of 3 items passed, 2827 s
+   PASS  goals        6 of 6 items passed, 0 s
+   SIGNOFF PASS ocala_fpr-v3_1: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The record is not applicable in a run that writes it. The figures are Z2's:
+setup +0.810229 ns, hold +0.118569 ns, 86.8148 mW, 663,789 um2 and 20,306
+cells after synthesis.
+
 N4, core reset network of E4
 ----------------------------
 

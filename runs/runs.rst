@@ -675,6 +675,10 @@ The runs of release 3.0 follow.
      - db95b72, E4
      - the kit's whole DRC deck
      - stopped to give Z2 the cores; not run
+   * - Z4
+     - 07c70fd, E4
+     - whole sign-off with ``--record`` in the scratch build
+     - SIGNOFF PASS, 30 passed (record not applicable while recording); the 19 rows of ocala_fpr-v3_1 written to runs/signoff.csv; figures equal Z2's
    * - K4
      - 3e6044c, E4
      - scan simulation with SDF at both corners against the zero-delay run

@@ -75,3 +75,22 @@ ocala_fpr-v3_0,setup_slack_ns,0.916579
 ocala_fpr-v3_0,synth_cells,20280
 ocala_fpr-v3_0,timed_endpoints,58634
 ocala_fpr-v3_0,wire_length_um,2.66331e+06
+ocala_fpr-v3_1,bench_cycles,42049
+ocala_fpr-v3_1,bench_latency_cycles,22
+ocala_fpr-v3_1,bench_power_from_ns,10675
+ocala_fpr-v3_1,bench_power_to_ns,348703
+ocala_fpr-v3_1,bench_shot_cycles,1024
+ocala_fpr-v3_1,bench_stress_shot_cycles,1024
+ocala_fpr-v3_1,cell_area_um2,663789
+ocala_fpr-v3_1,core_area_um2,4.51909e+06
+ocala_fpr-v3_1,die_area_um2,8.09645e+06
+ocala_fpr-v3_1,excepted_endpoints,4832
+ocala_fpr-v3_1,exceptions,18
+ocala_fpr-v3_1,hold_slack_ns,0.118569
+ocala_fpr-v3_1,max_delays_ns,28.333
+ocala_fpr-v3_1,period_ns,8.333
+ocala_fpr-v3_1,power_mw,86.8148
+ocala_fpr-v3_1,setup_slack_ns,0.810229
+ocala_fpr-v3_1,synth_cells,20306
+ocala_fpr-v3_1,timed_endpoints,58634
+ocala_fpr-v3_1,wire_length_um,2.66335e+06
