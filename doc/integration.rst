@@ -8,8 +8,9 @@ it. Ports and registers are defined in the Ocala-FPR interface, and the
 behaviour behind them in the Ocala-FPR specification. The pad order with bond
 pad positions is in the Ocala-FPR pinout. Figures name the run that made them
 (runs/runs.rst). Release 1.0 is signed off on the layout of run F6 (sign-off run
-W10), release 1.1 on the ECO layout E2 (W11) and release 2.0 on the layout of
-run L9 (W13, and W14 with the lock compared).
+W10), release 1.1 on the ECO layout E2 (W11), release 2.0 on the layout of
+run L9 (W13, and W14 with the lock compared), release 3.0 on the layout of
+run L14 (W17) and release 3.1 on its metal-only change E4.
 
 Supplies and pads
 -----------------
@@ -205,13 +206,14 @@ held high while the scan clocks run and moved only while they are stopped.
    * - 0 to 3
      - ``sen_d0[0]`` to ``sen_d0[3]``
      - ``res_d[0]`` to ``res_d[3]``
-     - 782 each
+     - 784 each
    * - 4 to 7
      - ``sen_d0[4]`` to ``sen_d0[7]``
      - ``res_d[4]`` to ``res_d[7]``
-     - 781 each
+     - 783 each
 
-The chain lengths are from the routed layout (run W10). ``scan_en`` high
+The chain lengths are those of releases 3.0 and 3.1 (runs W17 and E4). In
+1.0 to 2.0 they were 782 and 781. ``scan_en`` high
 shifts and low captures. The four scan clocks run at 25 MHz and rise at 0,
 10, 20 and 30 ns of the 40 ns tester cycle. The tester drives every input 2 to
 6 ns after ``scan_clk0`` rises at its pad and strobes every output in the
@@ -226,8 +228,9 @@ scan simulation of releases up to 3.0 changed ``scan_en`` 5 ns before the
 capture pulse and 0.5 ns before the first unload pulse, which fails with the
 layout's delays, so patterns made with that timing must not be used. A chain crosses from a later clock group to an earlier one only,
 so one shift cycle moves every chain by exactly one register. Shift through all
-eight chains and capture are simulated on the routed netlist (own scan shift
-simulation, W10).
+eight chains and capture are simulated on the routed netlist, without delays
+and, for 3.1, with SDF at the slow and fast corners, whose unload equals the
+zero-delay unload bit for bit (runs K3 and K4).
 
 The read data capture registers of the twelve SRAM wrappers take the
 memories' outputs directly. In test mode every memory enable is held low, so
@@ -250,7 +253,7 @@ K2). No other captured bit is undefined.
    * - ``u_core.ring_b0`` to ``ring_b3``, ``rdata[63:0]``
      - 1
      - 256
-     - 0, 2, 3
+     - 0 to 3
    * - ``u_core.state_a_lo`` and ``state_a_hi``, ``rdata[31:0]``
      - 0
      - 64
@@ -491,7 +494,8 @@ made for each revision and chosen by the ``ID`` read over SPI before test
 mode is entered. The chain map and mask are unchanged from 3.0: the chains,
 their order, the scan-in and scan-out pads and the 640 masked SRAM read data
 registers are those of 3.0's ``make scan-chains``, and the ECO moves no
-register. The capture sequence with a cycle without pulses on each side of
+register. The chain maps that ``make scan-chains`` writes for 3.0's and
+3.1's layouts name the same register at each of the 6,268 positions. The capture sequence with a cycle without pulses on each side of
 the capture (Scan test, above) is required.
 
 Sign-off's power check runs the functional workload only, so the capture

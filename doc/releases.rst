@@ -61,6 +61,112 @@ inputs behind buffers (runs/signoff.rst).
 23174a4, whose sources are W14's. It was tried only as far as the work tree
 and a dry run of its targets.
 
+.. list-table:: Targets of release 3.0, run W17
+   :header-rows: 1
+
+   * - target
+     - specification
+     - measured
+     - run
+   * - power at the workload
+     - at most 92.0 mW (2.0: 102.1 mW)
+     - 86.8 mW: core 75.3 mW (80.3 mW with the ring SRAM correction), pads 11.5 mW
+     - W17, Q2
+   * - cell area
+     - at most 2.0's 667,247 um2, spares included
+     - 663,789 um2
+     - W17
+   * - core reset
+     - latest pin under 4.167 ns after the earliest (slow); recovery 1 ns (slow); removal positive (fast)
+     - 0.411 ns; +3.784 ns; +0.574 ns; capture +15.5 ns against its 20 ns bound
+     - N3
+   * - core clock, setup
+     - 8.333 ns at the slow corner, 0.5 ns kept
+     - +0.810 ns (func and bist, slow corner, extracted)
+     - W17
+   * - hold, every mode
+     - at least +0.10 ns at both corners
+     - +0.119 ns at the fast corner in func, bist, shift and capture
+     - W17
+   * - result port
+     - 7.5 ns output delay into 8 pF; data changes at least 2.0 ns after the capturing ``res_clk`` edge
+     - setup +2.614 ns, hold +1.478 ns over the 2.0 ns (slow corner); no host violation with SDF
+     - W17
+   * - throughput, latency
+     - at most 1,100 cycles a shot, 28 cycles
+     - 1,024, 22
+     - W17
+   * - drop-in for 1.0 to 2.0
+     - same die, core, pads, pin order
+     - ports, pins, pin order and outline equal 1.0's rebuilt final DEF
+     - W17
+   * - spare cells
+     - an island within 200 um of every logic cell
+     - 121 islands, largest distance 190.5 um
+     - W17
+   * - metal revision
+     - set by metal and vias only
+     - ``ID`` 0x0F30; the trial fix reads 0x0F31 and changes only Metal1 to Metal5 and Via1 to Via4
+     - Y3
+   * - utilization, aspect
+     - 53%, 1.0 to 1.3 (the outline is 1.0's)
+     - 53.24% placed with the spares (52.59% without), 1.020
+     - W17
+   * - scan
+     - eight chains within 10 flops
+     - 783 to 784 registers
+     - W17
+   * - hold buffers
+     - under 10% of cell area
+     - 4.49%
+     - W17
+   * - IR drop
+     - 2% per rail at 1.25 x the higher load
+     - 0.49% VDD, 0.29% VSS at 1.25 x 80.3 mW (functional peak at sign-off's power with the SRAM correction; shift 24.2 mW)
+     - W17
+   * - DRC, LVS, density, antennas
+     - clean
+     - pass; the kit's whole deck with its extra rules: 0 markers counted (900 inside the kit's pad cells are not)
+     - W17, D5
+   * - coverage, mutants
+     - 90%; 26 of 30 and 14 of 20
+     - 99.0% of lines, 98.8% of branches; 28 of 30, 20 of 20
+     - W17
+   * - cells
+     - about 31,000 (an estimate)
+     - 20,280 after synthesis
+     - W17
+
+Open items of release 3.0, as it was released:
+
+- The spare cells are 3.7% of the logic cells of 2.0's count, over the 2%
+  asked, since the 200 um rule over the corridor, slice channels and side
+  margins sets the count (runs/layout_2_0.rst).
+- Most repair buffers are real: IHP's fanout limit of 8 alone needs over
+  3,300 of them, and 3.0 has 4,725 against 5,515 in 2.0. Global routing's
+  repair still adds about 130 buffers with no limit broken before it, for a
+  cause not found (runs/repair_buffers.rst).
+- Hold buffers rose from 1,924 to 3,130 (4.49% of the cell area), about 600
+  of them from the shift view's repair on the routed database, which lifts
+  shift and capture hold to the 0.10 ns goal (runs/layout_3_0.rst).
+- Scan capture holds the new clock gates open, so a fault that holds a gate's
+  enable low is found by the functional test and BIST, not by scan (design
+  review G7). The 640 SRAM read registers still capture undefined values in
+  scan and are masked; the chain order is new, so the tester's chain map and
+  mask come from 3.0's ``make scan-chains``.
+- The outline is 1.0's for the drop-in, so the placed utilization is what
+  3.0's cells give in it (53.25% with the spares, 52.60% without), not a
+  chosen 53%.
+- Sign-off's rtl check rests 15 of 22,343 compare points (the censor's window
+  width) on random cycles. Two mutants survive, both acting only in test
+  mode (runs/mutants.rst).
+- The hand-off's Liberty models read the result port pessimistic and carry no
+  arc into ``res_clk``, and the host check at the pads covers one reset and one
+  sensor phase (runs/handoff.rst).
+- The power check weighs the ring banks' read and write enables as
+  independent, so its ring SRAM figure is 5.0 mW low; the IR run adds it
+  back, and the integration notes size the core supply for 80.3 mW.
+
 Release 2.0
 -----------
 
