@@ -45,9 +45,10 @@ handoff-timer-run = $(handoff-check-run) OPENROAD_EXE=$(shell command -v $(HANDO
 
 .PHONY: handoff handoff-release handoff-views handoff-reports handoff-check
 
-# 3.0 is handed off here, earlier releases in the work tree of their commit.
+# 3.1 and 3.0 are handed off here, earlier releases in the work tree of their
+# commit. 3.1's views come from the ECO's layout and patched sources.
 handoff:
-ifeq ($(RELEASE),3.0)
+ifneq ($(filter 3.0 3.1,$(RELEASE)),)
 	$(MAKE) --no-print-directory handoff-release
 else ifeq ($(RELEASE),2.0)
 	$(MAKE) --no-print-directory release-tree-2.0
