@@ -78,8 +78,10 @@ release-tree-2.0:
 	test -d $(RELEASE_2_0_TREE) || git worktree add --detach -f $(RELEASE_2_0_TREE) $(RELEASE_2_0_COMMIT)
 	test "$$(git -C $(RELEASE_2_0_TREE) rev-parse --short=7 HEAD)" = $(RELEASE_2_0_COMMIT)
 
+# RELEASE is given again, since a value from this make's command line would
+# reach the work tree's make, which knows only 1.0 and 1.1.
 release-build: release-tree
-	$(MAKE) -C $(RELEASE_TREE) --no-print-directory gds eco-gds THREADS=$(RELEASE_THREADS)
+	$(MAKE) -C $(RELEASE_TREE) --no-print-directory gds eco-gds RELEASE=1.0 THREADS=$(RELEASE_THREADS)
 
 release-hashes: release-build
 	python3 scripts/release_hashes.py --reference runs/release_hashes.csv \
