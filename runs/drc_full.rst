@@ -177,3 +177,20 @@ made bit for bit, through the same copy of the configuration with
 It took 73 minutes beside the release run. Release 3.0 passes the whole deck
 with no counted marker, and the 900 Pad.fR markers are those of D1 to D4. A
 first D5 on L13's GDS was stopped when the release moved to L14.
+
+D7, release 3.1
+---------------
+
+D7 ran ``make drc-full`` on 3.1's final GDS in the scratch build (sha256
+9f533d5dda74c173...), the file that the release run W18 made and its
+hand-off manifest names, beside W18 and W20:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 6188 s
+   note: not counted: 900 markers inside black boxes, where a bond pad meets its I/O cell
+         (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)
+
+It took 103 minutes under the load of the other runs. Release 3.1 passes the
+whole deck with no counted marker, as 3.0 did in D5. D6, an earlier start of
+the same run, was stopped to give Z2 the cores and is not a result.

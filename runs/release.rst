@@ -74,3 +74,23 @@ on 4 threads (``make gds``, 12 minutes), where the release run W17 used 8:
 
 W17's hand-off manifest gives f204d4ec5430dce2... for gds/ocala_fpr.gds, the
 same as V4's file, so the release GDS is repeated from committed files.
+
+V5, release 3.1
+---------------
+
+V5 rebuilt 3.0 from synthesis and 3.1 as its ECO in a fresh clone of the
+release commit 4c251dc on 4 threads (``make gds eco-gds``, 26 minutes beside
+other runs), where the release run W18 used 8. Two earlier clones of
+07c70fd, whose build differs from 4c251dc's only in a picture target of the
+Makefile, gave the same files on 8 and 4 threads:
+
+.. code-block:: text
+
+   file                      W18 (8 threads)    V5 (4 threads)     scratch build (E4)
+   final/ocala_fpr.gds       f204d4ec5430dce2   f204d4ec5430dce2   f204d4ec5430dce2
+   eco/final/ocala_fpr.gds   9f533d5dda74c173   9f533d5dda74c173   9f533d5dda74c173
+   eco/final/ocala_fpr.def   0ec86e6b1ddc5c57   0ec86e6b1ddc5c57   0ec86e6b1ddc5c57
+
+W18's hand-off manifest gives 9f533d5dda74c173... for gds/ocala_fpr.gds, the
+same as V5's file, so 3.1's release GDS is repeated from committed files.
+3.0's GDS is W17's.

@@ -4,7 +4,7 @@ Release 3.1 runs
 Release 3.1 is the metal-only change on release 3.0's final layout L14 that
 puts every clock gate's test enable on ``scan_en`` (the specification,
 Release 3.1). The runs below used the scratch build of L14, whose final DEF
-and GDS equal those of the release run W17.
+and GDS equal those of the release run W17, except W18 to W20.
 
 Plan review
 -----------
@@ -308,6 +308,21 @@ build, to write 3.1's rows into runs/signoff.csv. It took 47 minutes:
 The record is not applicable in a run that writes it. The figures are Z2's:
 setup +0.810229 ns, hold +0.118569 ns, 86.8148 mW, 663,789 um2 and 20,306
 cells after synthesis.
+
+W18 to W20, the release run and 3.0's sign-off
+----------------------------------------------
+
+W18 is 3.1's release run from a fresh clone of 4c251dc, and W20 signs 3.0
+off with ``make signoff RELEASE=3.0`` after W19 stopped in the build of 1.0.
+Both are recorded in runs/signoff.rst. W18 built 3.0's GDS file equal to
+W17's and 3.1's equal to E4's in the scratch build, so the runs on the
+scratch build above apply to the released files.
+
+D7, the kit's whole DRC deck
+----------------------------
+
+``make drc-full`` on E4's GDS, the file of W18's hand-off, passed with no
+counted marker in 103 minutes (runs/drc_full.rst).
 
 N4, core reset network of E4
 ----------------------------

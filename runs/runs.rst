@@ -687,16 +687,36 @@ The runs of release 3.0 follow.
      - 3e6044c, E4
      - the same with ``scan_en`` next to the pulses, as 3.0's bench had it
      - 976 of 6,268 bits differ, 13 timing-check violations; fault caught
+   * - W18
+     - 4c251dc, L14 and E4 rebuilt in a fresh clone
+     - release of 3.1 with the lock compared, then ``make handoff`` (at ab646cf)
+     - SIGNOFF PASS, 31 passed (lock, record 21 of 21); own scripts pass; setup +0.810 ns, hold +0.119 ns, 86.81 mW; 243 of 364 enable faults; hand-off 105 of 105, BIST pass, fault found; GDS 9f533d5dda74c173
+   * - W19
+     - 1aac836 in a fresh clone
+     - ``make signoff RELEASE=3.0``
+     - stopped in ``make release-build``: the work tree's make refused ``RELEASE=3.0``; fixed in ab646cf
+   * - W20
+     - ab646cf, same clone
+     - ``make signoff RELEASE=3.0``
+     - SIGNOFF PASS ocala_fpr-v3_0, 31 passed; own scripts pass, the timed scan simulation among them
+   * - D7
+     - 4c251dc, E4 (W18's GDS)
+     - the kit's whole deck, as ``make drc-full``
+     - PASS, 0 markers counted, 900 Pad.fR inside the kit's pads; 103 min
+   * - V5
+     - 4c251dc in a fresh clone
+     - ``make gds eco-gds`` from synthesis on 4 threads
+     - GDS files equal to W18's and to its manifest (9f533d5dda74c173)
 
 Records of the runs that decided something: placement.rst (P1 to P6),
-route.rst (F1), signoff.rst (W1 to W14, the whole sign-off runs and the
+route.rst (F1), signoff.rst (W1 to W20, the whole sign-off runs and the
 layouts F2 to F6), review.rst (R1, R2), shot_count.rst (R3), mutants.rst (M1
-to M4), drc_full.rst (D1 to D4), hold.rst (T1, T2), handoff.rst (H1, H2),
+to M4), drc_full.rst (D1 to D5, D7), hold.rst (T1, T2), handoff.rst (H1, H2),
 bist_netlist.rst (G1, G2), ir.rst (I1), eco.rst (E1, E2, X1), scan_capture.rst
 (K1, K2), checks.rst (the project's own checks seen to fail),
 layout_2_0.rst (L1 to L9, X3, X4), cts_estimate.rst (L10), metal_eco.rst
-(Y1 to Y3), release.rst (V1 to V4), reset_2_0.rst (N1), power_2_0.rst
+(Y1 to Y3), release.rst (V1 to V5), reset_2_0.rst (N1), power_2_0.rst
 (Q1), enable_duty.rst (A1, A2), repair_buffers.rst (U1 to U3),
 reset_tree.rst (N2, N3), layout_3_0.rst (L11 to L14, W15), ir_load.rst (I2,
-I3), power_3_0.rst (Q2) and release_3_1.rst (E3, E4, K3, J1, J2, M5, B2, Z1,
-Z2, N4).
+I3), power_3_0.rst (Q2) and release_3_1.rst (E3, E4, K3 to K5, J1, J2, M5,
+B2, Z1, Z2, Z4, N4, D6, D7).

@@ -577,3 +577,70 @@ the own scripts took 41 minutes. ``make handoff HANDOFF_RUN=W17`` read back
 SDF and flagged the planted fault in state_b_lo alone, and the manifest names
 commit 7447de4 and gives the GDS's sha256 as f204d4ec5430dce2..., which the
 rebuild V4 repeated (runs/release.rst).
+
+W18, release 3.1
+----------------
+
+W18 ran the release of 3.1 from a fresh clone of commit 4c251dc beside the
+working checkout. ``make signoff SIGNOFF_FLAGS=--release THREADS=8`` built 3.0
+from synthesis (layout L14), then the metal-only ECO E4 on it, and signed off
+3.1:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  frozen       5 of 5 items passed, 476 s
+   PASS  rtl          7 of 7 items passed, 1343 s
+   PASS  lvs          25 of 25 items passed, 2752 s
+   PASS  drc          3 of 3 items passed, 3382 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   figures: synth_cells=20306 cell_area_um2=6.6379e+05 power_mw=86.815
+         setup_slack_ns=0.81023 hold_slack_ns=0.11857
+   SIGNOFF PASS ocala_fpr-v3_1: 31 passed; not applicable: rebuilt, levels, faults
+   signoff summary: PASS
+
+The clone's GDS of 3.0 is W17's file (f204d4ec5430dce2...) and that of 3.1
+is E4's in the scratch build (9f533d5dda74c173...). The own scripts read
+chains of 783 and 784 registers with 64 unknown captures and 4,059 registers
+behind a shut gate, ``ID`` 0f31 after reset, only metal and via layers
+changed against 3.0, 3.1's netlist EQUIVALENT to 3.0's with ``test_mode``
+low, 243 of 364 enable faults detected with the 8 update gates' stuck-at-0
+among them (1,847 s, 4 at a time), 3,130 hold buffers (4.49%), 53.24% placed
+utilization, the largest spare distance 190.5 um, port setup +2.614 ns and
+hold +1.478 ns over 2.0 ns at the slow corner, no host violation, the timed
+scan runs equal to the zero-delay run at both corners, and an IR drop of
+0.49% on VDD and 0.29% on VSS at 1.25 x 80.3 mW. Coverage was 99.0% of lines
+and 98.5% of branches, and 28 of 30 and 20 of 20 mutants were caught, the two
+test-mode survivors of 3.0 left. The whole run took 1 hour 41 minutes.
+
+``make handoff HANDOFF_RUN=W18`` ran at ab646cf, two commits later, which
+teach make handoff to hand off 3.1 and make release-build to pass the
+release to its work tree, and change no file that the layout or sign-off
+read. It read back 105 of 105 items, BIST passed at the slow and fast
+corners with SDF and flagged the planted fault in state_b_lo alone, and the
+manifest gives the GDS's sha256 as 9f533d5dda74c173....
+
+W19 and W20, ``make signoff RELEASE=3.0`` after the release selection changed
+------------------------------------------------------------------------------
+
+W19 ran ``make signoff RELEASE=3.0 THREADS=4`` in a fresh clone. It built 3.0
+and then stopped in ``make release-build``, which builds 1.0 in a work tree of
+0be18ab for 3.0's frozen outline: ``RELEASE=3.0`` from the command line
+reached that work tree's make, which knows only 1.0 and 1.1. Before 3.1 the
+default release was 3.0 and was never given on the command line, so this was
+not seen. ab646cf passes ``RELEASE=1.0`` there. W20 ran the same command in
+the same clone at ab646cf:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  frozen       4 of 4 items passed, 572 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS ocala_fpr-v3_0: 31 passed; not applicable: rebuilt, levels, faults
+   signoff summary: PASS
+
+Its figures are W17's (setup +0.8101 ns, hold +0.11857 ns, 86.814 mW), and
+the timed scan simulation, new among the own scripts, passes on 3.0 too (640
+unknown captures, no shut gate, 0 bits differ at both corners). ``RELEASE=2.0``,
+``1.1`` and ``1.0`` were not run again.
