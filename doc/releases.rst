@@ -1,12 +1,13 @@
 Ocala-FPR release notes
 =======================
 
-Ocala-FPR has had four releases. Release 1.0 is the first base layer set,
+Ocala-FPR has had five releases. Release 1.0 is the first base layer set,
 release 1.1 a metal and via change of it that moves the result data a quarter
 period after ``res_clk``, release 2.0 a new base layer set for the same
-package and board, with spare-cell islands and a metal revision field, and
+package and board, with spare-cell islands and a metal revision field,
 release 3.0 a new base layer set of the same function that lowers the power
-with clock gating and a built core reset tree. Every
+with clock gating and a built core reset tree, and release 3.1 a metal and via
+change of 3.0 that lets scan capture test the clock gates' enables. Every
 release is signed off by a whole ``make signoff`` under the release bars from
 a fresh copy of its release commit, and its records follow that commit. Each
 figure below names the run that made it (runs/runs.rst).
@@ -19,6 +20,11 @@ figure below names the run that made it (runs/runs.rst).
      - records
      - layout
      - release run
+   * - 3.1
+     - 4c251dc (W18)
+     - the commits after 4c251dc
+     - E4, an ECO of L14
+     - W18
    * - 3.0
      - 7447de4 (W17)
      - the commits after 7447de4
@@ -40,6 +46,24 @@ figure below names the run that made it (runs/runs.rst).
      - F6
      - W10
 
+Release 3.1
+-----------
+
+Release 3.1 puts the test enable of every clock gate on ``scan_en`` alone,
+in place of ``scan_en`` or ``test_mode``, so that the gates are open in shift
+and follow their enables in capture (the Ocala-FPR specification, Release
+3.1, and its review H1 to H3 in the design review). It is a metal-only ECO on
+3.0's routed database: eco/gate_test.patch changes the RTL copy and its
+benches, and flow/metal_eco.tcl moves the ``test_mode`` pin of four OR2 cells
+onto ``scan_en`` branches and bit 0 of the revision onto its high tie, which
+reroutes 8 nets. ``ID`` reads 0x0F31. Sign-off's frozen check holds the base
+layers, ports, pins, pin order and outline to 3.0's final layout, and ``make
+metal-eco-layers`` finds only Metal2 to Metal5 and Via1 to Via4 changed. W18
+signed it off at 4c251dc with ``SIGNOFF PASS ocala_fpr-v3_1: 31 passed``
+(lock and record included) and the own scripts passing, and ``make handoff``
+read back 105 of 105 items. The README gives its targets against W18, and
+runs/release_3_1.rst has its runs.
+
 Release 3.0
 -----------
 
@@ -59,7 +83,8 @@ inputs behind buffers (runs/signoff.rst).
 
 ``make signoff RELEASE=2.0`` builds and signs off 2.0 in a work tree of commit
 23174a4, whose sources are W14's. It was tried only as far as the work tree
-and a dry run of its targets.
+and a dry run of its targets. Since 3.1, ``make signoff RELEASE=3.0`` builds
+and signs off 3.0 (run W20, SIGNOFF PASS with the own scripts passing).
 
 .. list-table:: Targets of release 3.0, run W17
    :header-rows: 1
@@ -457,6 +482,8 @@ field came as planned changes with their own reviews.
 Rebuilding earlier releases
 ---------------------------
 
+3.0 is built from the main sources, as the base of 3.1, and ``make signoff
+RELEASE=3.0`` signs it off with 1.0's rebuilt layout for the frozen outline.
 1.0, 1.1 and 2.0 are still built from the repository. 2.0 builds in a work
 tree of its last commit, 23174a4, as ``make signoff RELEASE=2.0`` and ``make
 handoff RELEASE=2.0``. ``make signoff
@@ -482,9 +509,10 @@ nothing built by hand in the working checkout enters it.
    working checkout. A clone elsewhere leaves the lock not applicable, and
    such a verdict does not release. Link the clone's build/ to a folder with
    about 40 GB free.
-3. To save time, build first with ``make release-build`` (the earlier
-   releases, whose final DEF the frozen check reads) beside ``make gds``.
-   ``make signoff`` then finds both up to date.
+3. For 3.0, to save time, build first with ``make release-build`` (1.0,
+   whose final DEF the frozen check reads) beside ``make gds``. ``make
+   signoff`` then finds both up to date. 3.1 is frozen against 3.0's final
+   layout, which its own ``make signoff`` builds.
 4. Run ``make signoff SIGNOFF_FLAGS=--release THREADS=8``. The verdict line
    must read ``SIGNOFF PASS`` with nothing under not applicable but
    ``rebuilt``, ``levels`` and ``faults``, and the summary of the project's own
@@ -493,8 +521,10 @@ nothing built by hand in the working checkout enters it.
 5. Run ``make handoff HANDOFF_RUN=Wnn``. It must read back every item and
    pass BIST with the planted fault found.
 6. Rebuild the layout once more from synthesis in another fresh clone of the
-   same commit (``make gds``, 4 threads serve), and compare the sha256 of its
-   build/final/ocala_fpr.gds with the hand-off manifest's.
-7. Commit the excerpts: the verdict and figures to runs/signoff.rst, the
+   same commit (``make gds``, with ``eco-gds`` for 3.1; 4 threads serve), and
+   compare the sha256 of its final GDS (build/eco/final for 3.1) with the
+   hand-off manifest's.
+7. Run ``make drc-full`` on the release GDS, or on a file of the same sha256.
+8. Commit the excerpts: the verdict and figures to runs/signoff.rst, the
    table row to runs/runs.rst, the hashes to runs/release.rst, and name the
    release commit in the README and in this file.
