@@ -136,6 +136,9 @@ drc-full:
 # layout and frozen against it. RELEASE=2.0, 1.1 or 1.0 signs off that release
 # in the work tree of its commit, with that commit's own targets and checks.
 # The frozen outline of 3.0 is read from 1.0's rebuilt final DEF.
+# 2.0's work tree builds 1.0 first with RELEASE=1.0, since its own sign-off
+# would otherwise build 1.0 with RELEASE=2.0 from this make's command line,
+# which the commit of 1.1 does not know.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run's figures.
 .PHONY: signoff-release signoff-layout
 
@@ -144,6 +147,7 @@ ifneq ($(filter 3.0 3.1,$(RELEASE)),)
 	$(MAKE) --no-print-directory signoff-release
 else ifeq ($(RELEASE),2.0)
 	$(MAKE) --no-print-directory release-tree-2.0
+	$(MAKE) -C $(RELEASE_2_0_TREE) --no-print-directory release-build RELEASE=1.0 THREADS=$(THREADS)
 	$(MAKE) -C $(RELEASE_2_0_TREE) --no-print-directory signoff RELEASE=2.0 THREADS=$(THREADS) \
 	  SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"
 else
