@@ -156,10 +156,12 @@ I2 ran as::
 
     make ir-drop BUILD=$H/build THREADS=4 LAYOUT_DIR=$W14/build/final \
       CHECK_DIR=$H/new SIGNOFF_OUT=$W14/build/signoff/run_final \
-      NETLIST_SIM="poppy sim -nospecify --seed 1 --threads 4 --build-threads 4"
+      NETLIST_SIM=...
 
 where ``$W14`` is W14's copy and ``$H`` the folder of I2, and took
-6 min 51 s. ``NETLIST_SIM`` holds the scan simulation to four threads.
+6 min 51 s. ``NETLIST_SIM`` was the simulator's command of tools/sim.mk
+with four simulation and four build threads, to hold the scan simulation to
+four threads.
 
 .. list-table:: 2.0 before and after
    :header-rows: 1

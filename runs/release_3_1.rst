@@ -20,8 +20,13 @@ E3, an earlier form of the stage that was not committed, moved each OR2's
 routed 8 nets with no violation, but the branches ``net10843`` and
 ``net8727`` then had 9 loads, over the fanout limit of 8 (finding H1).
 Sign-off's electrical check in a first whole run on E3 (Z1) passed its 37
-items and did not report the two nets, whose cause was not looked into. Z1
-was stopped once H1 was known.
+items and did not report the two nets. Z1 was stopped once H1 was known.
+The check's help gives IHP's fanout limit as 8, and each of E3's two nets
+drove its OR2 on both inputs, so its 9 load pins sat on 8 cells (L14's final
+DEF lists the 8 cells of each branch, the OR2 among them). The check passed
+the nets at 8, which reads as a count of driven cells. That is inferred from
+the help and the netlist, since the help does not say whether pins or cells
+are counted, and a net of 9 cells was not tried.
 
 E4 (a78f11b) takes the nearest branch of the same polarity with a free load
 where the cell's own branch has 8:
