@@ -139,6 +139,11 @@ proc enable_sources {gate chained} {
 
 set faults {}
 set lengths {}
+set map {}
+set first_groups {}
+set load_forces {}
+set load_releases {}
+set load_samples {}
 set samples [dict create 0 {} 1 {} 2 {} 3 {}]
 set behind [dict create]
 set chained [dict create]
@@ -186,6 +191,13 @@ for {set k 0} {$k < 8} {incr k} {
         incr series
       }
     }
+    lappend map "$k $position [string map {\\ {}} [$inst getName]] $group [join [lmap gate $gates {string map {\\ {}} [$gate getName]}] ,]"
+    if {$position == 1} {
+      lappend first_groups $group
+    }
+    lappend load_forces "    force dut.$register.int_fwire_d = load_bits\[$k\]\[$position\];"
+    lappend load_releases "    release dut.$register.int_fwire_d;"
+    lappend load_samples "    loaded\[$k\]\[$position\] = dut.$register.Q;"
     set net [[$inst findITerm Q] getNet]
   }
   lappend lengths $position
@@ -225,7 +237,32 @@ foreach group {0 1 2 3} {
 }
 puts $include "  endcase"
 puts $include "endtask"
+puts $include ""
+puts $include "// A chain whose first register is in group 0 takes each scan input one"
+puts $include "// cycle later, since group 0 pulses before the input changes."
+puts $include "localparam int CHAIN_FIRST_GROUP \[8\] = '{[join $first_groups {, }]};"
+puts $include ""
+puts $include "// direct loads behind the scan multiplexer, and the registers' outputs"
+puts $include "logic load_bits \[8\]\[LONGEST + 1\];"
+puts $include "logic loaded \[8\]\[LONGEST + 1\];"
+puts $include ""
+puts $include "task automatic force_load();"
+puts $include [join $load_forces "\n"]
+puts $include "endtask"
+puts $include ""
+puts $include "task automatic release_load();"
+puts $include [join $load_releases "\n"]
+puts $include "endtask"
+puts $include ""
+puts $include "task automatic sample_loaded();"
+puts $include [join $load_samples "\n"]
+puts $include "endtask"
 close $include
+
+# chain map: chain, position, register, group and the clock gates above it
+set list [open $out_dir/chains.txt w]
+puts $list [join $map "\n"]
+close $list
 
 # clock gates for the enable fault simulation
 # Fault 2 i is a stuck-at-0 on gate i's enable pin and 2 i + 1 a stuck-at-1.

@@ -1,6 +1,6 @@
 `timescale 1ns/1ps
 
-module gate_fault_tb #(parameter int PATTERNS = 16, parameter int SEED = 1);
+module gate_fault_tb #(parameter int PATTERNS = 16);
 
   logic clk = 0;
   logic rst_n = 0;
@@ -48,6 +48,7 @@ module gate_fault_tb #(parameter int PATTERNS = 16, parameter int SEED = 1);
   typedef enum {SHIFT, ENTER_CAPTURE, CAPTURE, LEAVE_CAPTURE} step_t;
 
   logic captured [8][LONGEST + 1];
+  logic [LONGEST - 1:0] loads [PATTERNS * 8];
   logic [7:0] expected [PATTERNS * LONGEST];
   logic [7:0] unloaded [PATTERNS * LONGEST];
   logic [7:0] reference [PATTERNS * LONGEST];
@@ -129,12 +130,19 @@ module gate_fault_tb #(parameter int PATTERNS = 16, parameter int SEED = 1);
     int detected;
     int x_only;
     string path;
+    string loads_file;
     logic [7:0] scan_out;
 
     fault = -1;
     void'($value$plusargs("fault=%d", fault));
     if (!$value$plusargs("reference=%s", path))
       $fatal(1, "no +reference=PATH");
+    if (!$value$plusargs("loads=%s", loads_file))
+      $fatal(1, "no +loads=FILE");
+    $readmemb(loads_file, loads);
+    for (int index = 0; index < PATTERNS * 8; index++)
+      if ($isunknown(loads[index]))
+        $fatal(1, "%s: line %0d of %0d missing or unknown", loads_file, index, PATTERNS * 8);
     gate = fault / 2;
     stuck = fault % 2;
     excited = 0;
@@ -145,26 +153,36 @@ module gate_fault_tb #(parameter int PATTERNS = 16, parameter int SEED = 1);
     if (fault >= 0)
       force_fault(fault);
 
-    // load pattern p while pattern p - 1 is unloaded
-    void'($urandom(SEED));
-    for (int p = 0; p <= PATTERNS; p++) begin
-      for (int cycle = 0; cycle < LONGEST; cycle++) begin
-        logic [7:0] bits;
-        bits = p < PATTERNS ? 8'($urandom) : 8'h00;
-        tester_cycle(bits, SHIFT, scan_out);
-        if (p > 0 && cycle < LONGEST - 1)
-          unloaded[(p - 1) * LONGEST + cycle + 1] = scan_out;
+    // Each load is put in place behind the scan multiplexers in one shift
+    // cycle, and its capture read at the registers. The scan simulation
+    // shifts the same loads through the chains.
+    for (int p = 0; p < PATTERNS; p++) begin
+      for (int k = 0; k < 8; k++)
+        for (int position = 1; position <= CHAIN_LENGTH[k]; position++)
+          load_bits[k][position] = loads[p * 8 + k][position - 1];
+      force_load();
+      tester_cycle(8'h00, SHIFT, scan_out);
+      release_load();
+      if (fault < 0) begin
+        int bad;
+        bad = 0;
+        sample_loaded();
+        for (int k = 0; k < 8; k++)
+          for (int position = 1; position <= CHAIN_LENGTH[k]; position++)
+            bad += loaded[k][position] !== load_bits[k][position];
+        if (bad > 0)
+          fail($sformatf("load %0d: %0d registers do not hold their load bit", p, bad));
       end
-      if (p == PATTERNS)
-        break;
 
       tester_cycle(8'h00, ENTER_CAPTURE, scan_out);
       tester_cycle(8'h00, CAPTURE, scan_out);
       tester_cycle(8'h00, LEAVE_CAPTURE, scan_out);
-      unloaded[p * LONGEST] = scan_out;
+      sample_loaded();
       for (int k = 0; k < 8; k++)
-        for (int cycle = 0; cycle < CHAIN_LENGTH[k]; cycle++)
+        for (int cycle = 0; cycle < CHAIN_LENGTH[k]; cycle++) begin
           expected[p * LONGEST + cycle][k] = captured[k][CHAIN_LENGTH[k] - cycle];
+          unloaded[p * LONGEST + cycle][k] = loaded[k][CHAIN_LENGTH[k] - cycle];
+        end
       for (int i = 0; i < GATES; i++) begin
         enables[i * PATTERNS + p] = {gate_test_enable[i], gate_enable[i]};
         if ((gate_enable[i] | gate_test_enable[i]) === 1'b1)

@@ -1,6 +1,6 @@
 `timescale 1ns/1ps
 
-module scan_tb;
+module scan_tb #(parameter int LOADS = 0);
 
   logic clk = 0;
   logic rst_n = 0;
@@ -52,7 +52,21 @@ module scan_tb;
   logic [7:0] shifted_in [$];
   logic [7:0] unloaded [$];
   logic captured [8][LONGEST + 1];
+  logic expected [8][LONGEST + 1];
+  logic [LONGEST - 1:0] loads [LOADS * 8 + 1];
+  string unload_bits [8][LONGEST + 1];
   int errors = 0;
+
+  // scan input of chain k in shift cycle c of load p: the register at
+  // position LONGEST - c takes it, one place nearer the input where the chain
+  // starts in group 0
+  function automatic logic load_bit(int p, int k, int cycle);
+    int position;
+    position = LONGEST - cycle - (CHAIN_FIRST_GROUP[k] == 0);
+    if (position < 1 || position > CHAIN_LENGTH[k])
+      return 1'b0;
+    return loads[p * 8 + k][position - 1];
+  endfunction
 
   // one tester cycle of 40 ns
   // Scan clock k rises at 10 k ns and falls half a period later. Inputs change
@@ -114,9 +128,11 @@ module scan_tb;
     int cycles;
     int unknown;
     int registers;
+    int sampled_differ;
     logic [7:0] scan_out;
     string vcd;
     string unload_file;
+    string loads_file;
     bit timed;
 
     // chip reset, released for the whole test
@@ -162,51 +178,92 @@ module scan_tb;
                  cycles - length + 1);
     end
 
-    // capture once, then unload
-    tester_cycle(8'h00, ENTER_CAPTURE, scan_out);
-    tester_cycle(8'h00, CAPTURE, scan_out);
-    tester_cycle(8'h00, LEAVE_CAPTURE, scan_out);
-    unloaded = {scan_out};
-    for (int cycle = 1; cycle < LONGEST; cycle++) begin
-      tester_cycle(8'h00, SHIFT, scan_out);
-      unloaded.push_back(scan_out);
+    // capture the chain test's data, then each load of the pattern set while
+    // the capture before it is unloaded
+    void'($value$plusargs("loads=%s", loads_file));
+    if (LOADS > 0) begin
+      if (loads_file == "")
+        $fatal(1, "LOADS = %0d and no +loads=FILE", LOADS);
+      $readmemb(loads_file, loads);
+      for (int index = 0; index < LOADS * 8; index++)
+        if ($isunknown(loads[index]))
+          $fatal(1, "%s: line %0d of %0d missing or unknown", loads_file, index, LOADS * 8);
+    end
+    timed = $test$plusargs("timed");
+    unknown = 0;
+    registers = 0;
+    sampled_differ = 0;
+    for (int p = 0; p <= LOADS; p++) begin
+      tester_cycle(8'h00, ENTER_CAPTURE, scan_out);
+      tester_cycle(8'h00, CAPTURE, scan_out);
+      tester_cycle(8'h00, LEAVE_CAPTURE, scan_out);
+      for (int k = 0; k < 8; k++)
+        for (int position = 1; position <= CHAIN_LENGTH[k]; position++)
+          expected[k][position] = captured[k][position];
+      unloaded = {scan_out};
+      for (int cycle = 0; cycle < LONGEST; cycle++) begin
+        logic [7:0] bits;
+        bits = '0;
+        if (p < LOADS)
+          for (int k = 0; k < 8; k++)
+            bits[k] = load_bit(p, k, cycle);
+        tester_cycle(bits, SHIFT, scan_out);
+        if (cycle < LONGEST - 1)
+          unloaded.push_back(scan_out);
+      end
+
+      // the load in place, read at the registers
+      if (p < LOADS) begin
+        int bad;
+        bad = 0;
+        sample_loaded();
+        for (int k = 0; k < 8; k++)
+          for (int position = 1; position <= CHAIN_LENGTH[k]; position++)
+            bad += loaded[k][position] !== loads[p * 8 + k][position - 1];
+        if (bad > 0)
+          fail($sformatf("load %0d: %0d registers do not hold their load bit after the shift", p, bad));
+      end
+
+      // The sampled inputs stand for the capture only without delays. With
+      // SDF, data launched by an earlier group in the capture cycle reaches a
+      // later group after its sample point but before its delayed clock, so a
+      // timed run is judged by its unload against the zero-delay run's.
+      for (int k = 0; k < 8; k++) begin
+        int length;
+        int bad;
+        length = CHAIN_LENGTH[k];
+        bad = 0;
+        registers += length;
+        for (int cycle = 0; cycle < length; cycle++) begin
+          if (expected[k][length - cycle] === 1'bx)
+            unknown++;
+          if (unloaded[cycle][k] !== expected[k][length - cycle])
+            bad++;
+          unload_bits[k][length - cycle] = {unload_bits[k][length - cycle], $sformatf("%b", unloaded[cycle][k])};
+        end
+        if (bad > 0 && !timed)
+          fail($sformatf("capture %0d chain %0d: %0d of %0d captured bits differ", p, k, bad, length));
+        if (bad > 0 && timed)
+          $display("capture %0d: chain %0d, %0d of %0d unloaded bits differ from the sampled inputs", p, k, bad,
+                   length);
+        sampled_differ += bad;
+      end
     end
 
-    // unload for the comparison of timed and zero-delay runs
+    // unload for the comparison of timed and zero-delay runs, a line a
+    // register with its bit from every capture
     if ($value$plusargs("unload=%s", unload_file)) begin
       int file;
       file = $fopen(unload_file, "w");
       for (int k = 0; k < 8; k++)
-        for (int cycle = 0; cycle < CHAIN_LENGTH[k]; cycle++)
-          $fdisplay(file, "%0d %0d %b", k, CHAIN_LENGTH[k] - cycle, unloaded[cycle][k]);
+        for (int position = CHAIN_LENGTH[k]; position >= 1; position--)
+          $fdisplay(file, "%0d %0d %s", k, position, unload_bits[k][position]);
       $fclose(file);
     end
-
-    // The sampled inputs stand for the capture only without delays. With
-    // SDF, data launched by an earlier group in the capture cycle reaches a
-    // later group after its sample point but before its delayed clock, so a
-    // timed run is judged by its unload against the zero-delay run's.
-    timed = $test$plusargs("timed");
-    unknown = 0;
-    registers = 0;
-    for (int k = 0; k < 8; k++) begin
-      int length;
-      int bad;
-      length = CHAIN_LENGTH[k];
-      bad = 0;
-      registers += length;
-      for (int cycle = 0; cycle < length; cycle++) begin
-        if (captured[k][length - cycle] === 1'bx)
-          unknown++;
-        if (unloaded[cycle][k] !== captured[k][length - cycle])
-          bad++;
-      end
-      if (bad > 0 && !timed)
-        fail($sformatf("chain %0d: %0d of %0d captured bits differ", k, bad, length));
-      if (timed)
-        $display("capture: chain %0d, %0d of %0d unloaded bits differ from the sampled inputs", k, bad, length);
-    end
-    $display("capture: %0d registers unloaded, %0d took an unknown input", registers, unknown);
+    $display("capture: %0d loads after the chain test, %0d register captures unloaded, %0d took an unknown input",
+             LOADS, registers, unknown);
+    if (timed)
+      $display("capture: %0d unloaded bits differ from the sampled inputs", sampled_differ);
     $display("capture: %0d registers behind a shut clock gate, %0d behind an unknown one", shut_registers,
              unknown_gate_registers);
 
