@@ -5,21 +5,21 @@
 # so the fault-free machine is run with both and its unloads must be equal.
 GATE_FAULT_DIR ?= $(CHECK_DIR)/gate_faults
 GATE_FAULT_NETLIST ?= $(LAYOUT_DIR)/ocala_fpr.v
-GATE_FAULT_PATTERNS ?= 16
-GATE_FAULT_SEED ?= 1
+GATE_FAULT_LOADS ?= $(SCAN_LOADS)
 GATE_FAULT_JOBS ?= 4
 GATE_FAULT_ONLY ?= *
 GATE_FAULTS_DETECT ?= *u_slice_*.u_update_gate*
 GATE_FAULT_KIT_MEMORIES = $(filter %_bm_bist.v %_bm_bist_ideal.v,$(SIM_MODELS))
 GATE_FAULT_MODELS = $(filter-out $(GATE_FAULT_KIT_MEMORIES),$(SIM_MODELS)) $(SOURCE_DIR)/tests/scan/idle_memories.sv
 GATE_FAULT_BENCH = -nospecify --seed $(SIM_SEED) --threads 1 --top gate_fault_tb \
-  -G PATTERNS=$(GATE_FAULT_PATTERNS) -G SEED=$(GATE_FAULT_SEED) +incdir+$(CHECK_DIR)/scan \
+  -G PATTERNS=$$(( $$(grep -vc '^//' $(GATE_FAULT_LOADS)) / 8 )) +loads=$(abspath $(GATE_FAULT_LOADS)) \
+  +incdir+$(CHECK_DIR)/scan \
   $(SOURCE_DIR)/tests/scan/gate_fault_tb.sv $(GATE_FAULT_NETLIST)
 GATE_FAULT_REFERENCE = $(abspath $(GATE_FAULT_DIR))/fault_free
 
 .PHONY: gate-faults gate-test-mutant
 
-gate-faults: scan-chains
+gate-faults: scan-loads
 	rm -rf $(GATE_FAULT_DIR)
 	mkdir -p $(GATE_FAULT_DIR)
 	test -f $(GATE_FAULT_NETLIST)
@@ -77,7 +77,7 @@ gate-faults: scan-chains
 # run passes only if the fault simulation then misses a listed fault.
 GATE_MUTANT_DIR ?= $(CHECK_DIR)/gate_mutant
 
-gate-test-mutant: scan-chains
+gate-test-mutant: scan-loads
 	rm -rf $(GATE_MUTANT_DIR)
 	mkdir -p $(GATE_MUTANT_DIR)
 	python3 -c 'import fnmatch, re, sys; \

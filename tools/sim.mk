@@ -13,11 +13,36 @@ SIM_MODELS = $(KIT_LIB)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 NETLIST_SIM = $(POPPY) sim -nospecify --seed $(SIM_SEED)
 BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))')
 
-.PHONY: scan-sim reset-sim activity-workload activity-scan
+.PHONY: scan-sim reset-sim activity-workload activity-scan scan-loads scan-loads-targeted
 
-# shift and capture through every chain
-scan-sim: scan-chains
-	$(NETLIST_SIM) --top scan_tb +incdir+$(CHECK_DIR)/scan $(SOURCE_DIR)/tests/scan/scan_tb.sv \
+# production pattern set: random loads from a seed, then the committed loads
+# aimed at the enable faults that those miss (scripts/scan_loads.py)
+SCAN_RANDOM_LOADS ?= 64
+SCAN_LOAD_SEED ?= 1
+SCAN_TARGETED_LOADS ?= tests/cases/scan_loads_targeted.mem
+SCAN_LOAD_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SCAN_LOADS = $(CHECK_DIR)/scan/scan_loads.mem
+scan-load-count = $$(( $$(grep -vc '^//' $(SCAN_LOADS)) / 8 ))
+SCAN_LOAD_ARGS = -G LOADS=$(scan-load-count) +loads=$(abspath $(SCAN_LOADS))
+
+scan-loads: scan-chains
+	python3 scripts/scan_loads.py --chains $(CHECK_DIR)/scan/chains.txt --random $(SCAN_RANDOM_LOADS) \
+	  --seed $(SCAN_LOAD_SEED) --random-out $(CHECK_DIR)/scan/scan_loads_random.mem
+	grep -q '^// .* that $(SCAN_RANDOM_LOADS) random loads (seed $(SCAN_LOAD_SEED)) miss' $(SCAN_TARGETED_LOADS) \
+	  || { echo "$(SCAN_TARGETED_LOADS) was not made for $(SCAN_RANDOM_LOADS) random loads of seed $(SCAN_LOAD_SEED)"; exit 1; }
+	cat $(CHECK_DIR)/scan/scan_loads_random.mem $(SCAN_TARGETED_LOADS) > $(SCAN_LOADS)
+	echo "scan loads: $(scan-load-count) ($(SCAN_RANDOM_LOADS) random, seed $(SCAN_LOAD_SEED))"
+
+# the targeted loads again, from the layout under test (not run by sign-off)
+scan-loads-targeted: scan-chains
+	python3 scripts/scan_loads.py --chains $(CHECK_DIR)/scan/chains.txt --random $(SCAN_RANDOM_LOADS) \
+	  --seed $(SCAN_LOAD_SEED) --random-out $(CHECK_DIR)/scan/scan_loads_random.mem \
+	  --netlist $(LAYOUT_DIR)/ocala_fpr.v --liberty $(SCAN_LOAD_LIBERTY) --gates $(CHECK_DIR)/scan/gates.txt \
+	  --targeted-out $(SCAN_TARGETED_LOADS) --report $(CHECK_DIR)/scan/scan_loads_targeted.txt
+
+# shift and capture through every chain, and each load of the pattern set
+scan-sim: scan-loads
+	$(NETLIST_SIM) --top scan_tb +incdir+$(CHECK_DIR)/scan $(SCAN_LOAD_ARGS) $(SOURCE_DIR)/tests/scan/scan_tb.sv \
 	  $(LAYOUT_DIR)/ocala_fpr.v $(SIM_MODELS) > $(CHECK_DIR)/scan/scan_sim.log 2>&1; \
 	  status=$$?; grep -E '^(chain|capture|ERROR|SCAN)' $(CHECK_DIR)/scan/scan_sim.log; \
 	  grep -q '^SCAN PASS' $(CHECK_DIR)/scan/scan_sim.log && exit $$status; exit 1
@@ -140,14 +165,14 @@ SCAN_TIMED_DIR ?= $(CHECK_DIR)/scan_timed
 SCAN_TIMED_BENCH ?= $(SOURCE_DIR)/tests/scan/scan_tb.sv
 SCAN_TIMED_THREADS ?= 2
 SCAN_TIMED_SIM = $(POPPY) sim --seed $(SIM_SEED) --threads $(SCAN_TIMED_THREADS) --build-threads $(SCAN_TIMED_THREADS) \
-  --top scan_tb +incdir+$(CHECK_DIR)/scan $(SCAN_TIMED_BENCH) $(LAYOUT_DIR)/ocala_fpr.v $(SIM_MODELS)
+  --top scan_tb +incdir+$(CHECK_DIR)/scan $(SCAN_LOAD_ARGS) $(SCAN_TIMED_BENCH) $(LAYOUT_DIR)/ocala_fpr.v $(SIM_MODELS)
 scan-timed-lines = grep -E '^(chain|capture|ERROR|SCAN)' $(1)
 
 .PHONY: scan-sim-timed scan-sim-zero-delay scan-sim-timed-fault $(addprefix scan-sim-timed-,$(BIST_CORNERS))
 
 scan-sim-timed: $(addprefix scan-sim-timed-,$(BIST_CORNERS))
 
-scan-sim-zero-delay: scan-chains
+scan-sim-zero-delay: scan-loads
 	mkdir -p $(SCAN_TIMED_DIR)
 	$(SCAN_TIMED_SIM) -nospecify +unload=$(SCAN_TIMED_DIR)/unload_zero_delay.txt \
 	  > $(SCAN_TIMED_DIR)/scan_sim_zero_delay.log 2>&1; \
@@ -180,7 +205,7 @@ $(addprefix scan-sim-timed-,$(BIST_CORNERS)): scan-sim-timed-%: scan-sim-zero-de
 # slow corner.
 SCAN_EDGE_FAULT_DIR ?= $(CHECK_DIR)/scan_edge_fault
 
-scan-sim-timed-fault: scan-chains
+scan-sim-timed-fault: scan-loads
 	rm -rf $(SCAN_EDGE_FAULT_DIR)
 	mkdir -p $(SCAN_EDGE_FAULT_DIR)
 	cp $(SOURCE_DIR)/tests/scan/scan_tb.sv $(SCAN_EDGE_FAULT_DIR)/scan_tb.sv
