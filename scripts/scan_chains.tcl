@@ -141,8 +141,8 @@ set faults {}
 set lengths {}
 set map {}
 set first_groups {}
-set load_forces {}
-set load_releases {}
+set load_starts {}
+set load_ends {}
 set load_samples {}
 set samples [dict create 0 {} 1 {} 2 {} 3 {}]
 set behind [dict create]
@@ -195,8 +195,9 @@ for {set k 0} {$k < 8} {incr k} {
     if {$position == 1} {
       lappend first_groups $group
     }
-    lappend load_forces "    force dut.$register.int_fwire_d = load_bits\[$k\]\[$position\];"
-    lappend load_releases "    release dut.$register.int_fwire_d;"
+    lappend load_starts "    dut.$register.load_value = load_bits\[$k\]\[$position\];"
+    lappend load_starts "    dut.$register.load_enable = 1'b1;"
+    lappend load_ends "    dut.$register.load_enable = 1'b0;"
     lappend load_samples "    loaded\[$k\]\[$position\] = dut.$register.Q;"
     set net [[$inst findITerm Q] getNet]
   }
@@ -242,20 +243,26 @@ puts $include "// A chain whose first register is in group 0 takes each scan inp
 puts $include "// cycle later, since group 0 pulses before the input changes."
 puts $include "localparam int CHAIN_FIRST_GROUP \[8\] = '{[join $first_groups {, }]};"
 puts $include ""
-puts $include "// direct loads behind the scan multiplexer, and the registers' outputs"
+puts $include "// load bits and the registers' outputs"
 puts $include "logic load_bits \[8\]\[LONGEST + 1\];"
 puts $include "logic loaded \[8\]\[LONGEST + 1\];"
 puts $include ""
-puts $include "task automatic force_load();"
-puts $include [join $load_forces "\n"]
-puts $include "endtask"
-puts $include ""
-puts $include "task automatic release_load();"
-puts $include [join $load_releases "\n"]
-puts $include "endtask"
-puts $include ""
 puts $include "task automatic sample_loaded();"
 puts $include [join $load_samples "\n"]
+puts $include "endtask"
+close $include
+
+# direct loads for the fault benches, through the load input of the register
+# models in tests/scan/load_flops.v
+# Forces on the kit model's internal nets would do the same, but their mere
+# presence slows the simulation of every cycle about 60 times.
+set include [open $out_dir/loads.svh w]
+puts $include "task automatic start_load();"
+puts $include [join $load_starts "\n"]
+puts $include "endtask"
+puts $include ""
+puts $include "task automatic end_load();"
+puts $include [join $load_ends "\n"]
 puts $include "endtask"
 close $include
 

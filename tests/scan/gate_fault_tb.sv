@@ -44,6 +44,7 @@ module gate_fault_tb #(parameter int PATTERNS = 16);
 
   `include "chains.svh"
   `include "gates.svh"
+  `include "loads.svh"
 
   typedef enum {SHIFT, ENTER_CAPTURE, CAPTURE, LEAVE_CAPTURE} step_t;
 
@@ -160,9 +161,9 @@ module gate_fault_tb #(parameter int PATTERNS = 16);
       for (int k = 0; k < 8; k++)
         for (int position = 1; position <= CHAIN_LENGTH[k]; position++)
           load_bits[k][position] = loads[p * 8 + k][position - 1];
-      force_load();
+      start_load();
       tester_cycle(8'h00, SHIFT, scan_out);
-      release_load();
+      end_load();
       if (fault < 0) begin
         int bad;
         bad = 0;
