@@ -38,6 +38,7 @@ include tools/reset_network.mk
 include tools/power_breakdown.mk
 include tools/enable_duty.mk
 include tools/gate_fault.mk
+include tools/stuck_fault.mk
 
 # continuous integration, as the README's test command runs it
 ci:

@@ -9,8 +9,14 @@ GATE_FAULT_LOADS ?= $(SCAN_LOADS)
 GATE_FAULT_JOBS ?= 4
 GATE_FAULT_ONLY ?= *
 GATE_FAULTS_DETECT ?= *u_slice_*.u_update_gate*
+# The registers are the load models of tests/scan/load_flops.v, which take a
+# load without a force: forces on the kit model's nets slow every cycle.
+# -v leaves the kit's cell file the models that the netlist still lacks.
+LOAD_FLOP_MODELS = $(SOURCE_DIR)/tests/scan/load_flops.v -v $(filter %/sg13g2_stdcell.v,$(SIM_MODELS))
 GATE_FAULT_KIT_MEMORIES = $(filter %_bm_bist.v %_bm_bist_ideal.v,$(SIM_MODELS))
-GATE_FAULT_MODELS = $(filter-out $(GATE_FAULT_KIT_MEMORIES),$(SIM_MODELS)) $(SOURCE_DIR)/tests/scan/idle_memories.sv
+GATE_FAULT_KIT_MODELS = $(filter-out %/sg13g2_stdcell.v,$(SIM_MODELS)) $(LOAD_FLOP_MODELS)
+GATE_FAULT_MODELS = $(filter-out $(GATE_FAULT_KIT_MEMORIES) %/sg13g2_stdcell.v,$(SIM_MODELS)) \
+  $(SOURCE_DIR)/tests/scan/idle_memories.sv $(LOAD_FLOP_MODELS)
 GATE_FAULT_BENCH = -nospecify --seed $(SIM_SEED) --threads 1 --top gate_fault_tb \
   -G PATTERNS=$$(( $$(grep -vc '^//' $(GATE_FAULT_LOADS)) / 8 )) +loads=$(abspath $(GATE_FAULT_LOADS)) \
   +incdir+$(CHECK_DIR)/scan \
@@ -29,7 +35,7 @@ gate-faults: scan-loads
 	@test -s $(GATE_FAULT_DIR)/faults.txt || { echo "no clock gate matches $(GATE_FAULT_ONLY)"; exit 1; }
 
 # fault-free machine
-	$(POPPY) sim $(GATE_FAULT_BENCH) $(SIM_MODELS) +reference=$(GATE_FAULT_REFERENCE)_kit \
+	$(POPPY) sim $(GATE_FAULT_BENCH) $(GATE_FAULT_KIT_MODELS) +reference=$(GATE_FAULT_REFERENCE)_kit \
 	  > $(GATE_FAULT_DIR)/fault_free_kit.log 2>&1 & kit=$$!; \
 	$(POPPY) sim $(GATE_FAULT_BENCH) $(GATE_FAULT_MODELS) +reference=$(GATE_FAULT_REFERENCE) \
 	  > $(GATE_FAULT_DIR)/fault_free.log 2>&1; wait $$kit; \

@@ -1,0 +1,88 @@
+# sampled stuck-at faults on the logic cells' pins under the scan load set
+# The faults run with tests/scan/idle_memories.sv in place of the kit's memory
+# models, as the enable faults do, and the fault-free machine is run with both.
+# A faulty run ends at its first detection, and each run is compiled with its
+# own fault alone.
+STUCK_FAULT_DIR ?= $(CHECK_DIR)/stuck_faults
+STUCK_FAULT_NETLIST ?= $(LAYOUT_DIR)/ocala_fpr.v
+STUCK_FAULT_LOADS ?= $(SCAN_LOADS)
+STUCK_FAULT_COUNT ?= 1200
+STUCK_FAULT_SEED ?= 1
+STUCK_FAULT_JOBS ?= 4
+STUCK_FAULT_TIMEOUT ?= 1800
+STUCK_FAULT_ONLY ?=
+STUCK_FAULT_KIT_MEMORIES = $(filter %_bm_bist.v %_bm_bist_ideal.v,$(SIM_MODELS))
+STUCK_FAULT_MODELS = $(filter-out $(STUCK_FAULT_KIT_MEMORIES) %/sg13g2_stdcell.v,$(SIM_MODELS)) \
+  $(SOURCE_DIR)/tests/scan/idle_memories.sv $(LOAD_FLOP_MODELS)
+STUCK_FAULT_KIT_MODELS = $(filter-out %/sg13g2_stdcell.v,$(SIM_MODELS)) $(LOAD_FLOP_MODELS)
+STUCK_FAULT_BENCH = -nospecify --seed $(SIM_SEED) --threads 1 --top stuck_fault_tb \
+  -G LOADS=$$(cat $(STUCK_FAULT_DIR)/loads.count) +loads=$(abspath $(STUCK_FAULT_LOADS)) \
+  +incdir+$(CHECK_DIR)/scan +incdir+$(STUCK_FAULT_DIR) $(SOURCE_DIR)/tests/scan/stuck_fault_tb.sv $(STUCK_FAULT_NETLIST)
+STUCK_FAULT_REFERENCE = $(abspath $(STUCK_FAULT_DIR))/fault_free
+
+.PHONY: stuck-faults
+
+stuck-faults: scan-chains $(if $(filter $(SCAN_LOADS),$(STUCK_FAULT_LOADS)),scan-loads)
+	rm -rf $(STUCK_FAULT_DIR)
+	mkdir -p $(STUCK_FAULT_DIR)
+	test -f $(STUCK_FAULT_NETLIST)
+	awk '!/^[ \t]*(\/\/|$$)/ { lines++ } END { if (lines == 0 || lines % 8) exit 1; print lines / 8 }' \
+	  $(STUCK_FAULT_LOADS) > $(STUCK_FAULT_DIR)/loads.count \
+	  || { echo "load set $(STUCK_FAULT_LOADS): missing, or not 8 lines a load"; exit 1; }
+	python3 scripts/stuck_faults.py --netlist $(STUCK_FAULT_NETLIST) --liberty $(CELL_LIB) \
+	  --cell-models $(filter %/sg13g2_stdcell.v,$(SIM_MODELS)) --count $(STUCK_FAULT_COUNT) \
+	  --seed $(STUCK_FAULT_SEED) --out $(STUCK_FAULT_DIR)
+	$(if $(STUCK_FAULT_ONLY),for index in $(STUCK_FAULT_ONLY); do echo "+define+STUCK_FAULT_$$index +fault=$$index"; done,cat $(STUCK_FAULT_DIR)/lanes.txt) \
+	  > $(STUCK_FAULT_DIR)/rows.txt
+
+# fault-free machine
+	$(POPPY) sim $(STUCK_FAULT_BENCH) $(STUCK_FAULT_KIT_MODELS) +reference=$(STUCK_FAULT_REFERENCE)_kit \
+	  > $(STUCK_FAULT_DIR)/fault_free_kit.log 2>&1 & kit=$$!; \
+	$(POPPY) sim $(STUCK_FAULT_BENCH) $(STUCK_FAULT_MODELS) +reference=$(STUCK_FAULT_REFERENCE) \
+	  > $(STUCK_FAULT_DIR)/fault_free.log 2>&1; wait $$kit; \
+	for log in fault_free_kit fault_free; do \
+	  grep -E '^(fault-free|ERROR)' $(STUCK_FAULT_DIR)/$$log.log; \
+	  grep -q '^STUCK FAULT RUN PASS$$' $(STUCK_FAULT_DIR)/$$log.log || { echo "fault-free run failed: $(STUCK_FAULT_DIR)/$$log.log"; exit 1; }; \
+	done; \
+	for part in chain capture; do \
+	  cmp -s $(STUCK_FAULT_REFERENCE)_kit.$$part $(STUCK_FAULT_REFERENCE).$$part \
+	    || { echo "fault-free $$part differs between the kit's memory models and idle_memories.sv"; exit 1; }; \
+	done
+
+# one fault a run
+	start=$$(date +%s); \
+	$(POPPY) batch --plain --apart --lanes $(STUCK_FAULT_DIR)/rows.txt --out $(STUCK_FAULT_DIR)/runs -j $(STUCK_FAULT_JOBS) \
+	  --timeout $(STUCK_FAULT_TIMEOUT) $(STUCK_FAULT_BENCH) $(STUCK_FAULT_MODELS) +reference=$(STUCK_FAULT_REFERENCE) \
+	  > $(STUCK_FAULT_DIR)/batch.log 2>&1; \
+	echo "fault runs: $$(wc -l < $(STUCK_FAULT_DIR)/rows.txt) in $$(( $$(date +%s) - start )) s, $(STUCK_FAULT_JOBS) at a time"
+	@for row in $$(seq 0 $$(( $$(wc -l < $(STUCK_FAULT_DIR)/rows.txt) - 1 ))); do \
+	  out=$(STUCK_FAULT_DIR)/runs/rows/$$row/stdout; \
+	  if test -f $$out && test $$(grep -c '^fault ' $$out) -eq 1 && grep -q '^STUCK FAULT RUN PASS$$' $$out; then \
+	    grep '^fault ' $$out; \
+	  else \
+	    echo "broken run $$row, $$(sed -n "$$((row + 1))p" $(STUCK_FAULT_DIR)/rows.txt): $(STUCK_FAULT_DIR)/runs/rows/$$row"; \
+	  fi; \
+	done > $(STUCK_FAULT_DIR)/stuck_faults.txt
+
+# coverage with its 95 % Wilson interval, and the faults not detected
+	@awk 'FNR == NR { cell[$$1] = $$3; next } \
+	  /^broken run / { broken++; next } \
+	  { runs++; site = sprintf("%s %s %s %s", $$3, cell[$$2], $$4, substr($$5, 10, 1)) } \
+	  $$6 == "detected" { detected++ } \
+	  $$6 == "X" { unknown++; unknown_list = unknown_list "  X only: " site "\n" } \
+	  $$6 == "missed" { missed++; missed_list = missed_list "  missed: " site "\n" } \
+	  END { z = 1.96; n = runs + broken; p = n ? detected / n : 0; \
+	    centre = n ? (p + z * z / (2 * n)) / (1 + z * z / n) : 0; \
+	    half = n ? z * sqrt(p * (1 - p) / n + z * z / (4 * n * n)) / (1 + z * z / n) : 0; \
+	    printf "stuck faults: %d of %d detected, %.1f %% (95 %% interval %.1f to %.1f %%), %d X only, %d missed, %d broken runs\n", \
+	      detected, n, 100 * p, 100 * (centre - half), 100 * (centre + half), unknown, missed, broken; \
+	    printf "%s%s", unknown_list, missed_list }' \
+	  $(STUCK_FAULT_DIR)/faults.txt $(STUCK_FAULT_DIR)/stuck_faults.txt > $(STUCK_FAULT_DIR)/summary.txt
+	@head -n 1 $(STUCK_FAULT_DIR)/summary.txt
+	@grep '^  X only' $(STUCK_FAULT_DIR)/summary.txt || true
+	@grep '^  missed' $(STUCK_FAULT_DIR)/summary.txt | head -n 40
+	@broken=$$(grep -c '^broken run ' $(STUCK_FAULT_DIR)/stuck_faults.txt); \
+	runs=$$(wc -l < $(STUCK_FAULT_DIR)/rows.txt); \
+	test $$broken -eq 0 || { grep '^broken run ' $(STUCK_FAULT_DIR)/stuck_faults.txt | head -n 10; \
+	  echo "STUCK FAULTS FAIL: $$broken of $$runs fault runs did not finish"; exit 1; }; \
+	echo "STUCK FAULTS DONE: $$runs fault runs, full list in $(STUCK_FAULT_DIR)/summary.txt"
