@@ -402,6 +402,7 @@ class Design:
         self.input_ports = {}
         self.output_nets = {}
         self.loads = {}
+        self.memory_inputs = set()
         for name, (cell, pins) in self.instances.items():
             library = cells.get(cell, {})
             if cell.startswith("sg13g2_IOPad"):
@@ -429,9 +430,11 @@ class Design:
             if not library:
                 # macros: every output is unknown in test mode
                 for pin, nets in pins.items():
-                    if "DOUT" in pin:
-                        for net in nets if isinstance(nets, list) else [nets]:
+                    for net in nets if isinstance(nets, list) else [nets]:
+                        if "DOUT" in pin:
                             self.drivers[net] = (name, pin)
+                        else:
+                            self.memory_inputs.add(net)
         for left, right in assigns:
             if right in ("1'b1", "1'b0"):
                 self.constants[left] = int(right[-1])
@@ -456,6 +459,7 @@ class Design:
         that capture before others."""
         registers = set()
         ports = set()
+        memories = set()
         cell, pins = self.instances[instance]
         if self.direction(cell, pin) == "output":
             queue = [pins.get(pin)]
@@ -478,6 +482,8 @@ class Design:
             seen.add(net)
             if net in output_ports:
                 ports.add(output_ports[net])
+            if net in self.memory_inputs:
+                memories.add(net)
             for name, load_pin in self.loads.get(net, []):
                 load_cell, load_pins = self.instances[name]
                 if name in self.chain:
@@ -493,7 +499,7 @@ class Design:
                 else:
                     for out in self.functions.get(load_cell, {}):
                         queue.append(load_pins.get(out))
-        return registers, ports
+        return registers, ports, memories
 
     def groups(self, net):
         """Groups of the chain registers in the net's combinational fan-in."""
@@ -624,7 +630,7 @@ def detectable(design, fault, free=(), ports=False):
     variables = {}
     good = Capture(design, clauses, variables=variables, free=free)
     bad = Capture(design, clauses, variables=variables, fault=fault, free=free)
-    registers, reached = design.observers(fault[0], fault[1])
+    registers, reached, memories = design.observers(fault[0], fault[1])
     if fault[0] in design.chain:
         registers.add(fault[0])
     terms = [differ(clauses, good, good.observed(register), bad.observed(register)) for register in sorted(registers)]
@@ -696,6 +702,9 @@ def cause_of(fault):
         if net in reach:
             return "clock path from the scan clocks"
         return "test-mode logic (functional clock or its selection)"
+    registers, ports, memories = design.observers(fault[0], fault[1])
+    if not registers and not ports:
+        return "memory shadow (reaches memory inputs only)" if memories else "redundant logic (reaches no register)"
     if detectable(design, fault):
         return "random-resistant"
     if detectable(design, fault, free=("memory",)):

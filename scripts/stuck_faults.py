@@ -267,6 +267,7 @@ def main():
     parser.add_argument("--top", default="ocala_fpr")
     parser.add_argument("--count", type=int, default=1200)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--group", type=int, default=20, help="faults compiled into one bench")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -343,13 +344,13 @@ def main():
         rows.append(f"{index} {plain(name)} {cell} {pin} {direction} {plain(net)} {stuck}")
         label = f"{plain(name)} {pin}".replace("\\", "\\\\").replace('"', '\\"')
         # Every force in the compiled bench slows each simulated cycle, so a
-        # fault's arm is compiled only into its own run.
-        arms.append(f"`ifdef STUCK_FAULT_{index}\n"
+        # fault's arm is compiled only into the runs of its group.
+        arms.append(f"`ifdef STUCK_GROUP_{index // args.group}\n"
                     f"    {index}: begin\n      fault_site = \"{label}\";\n      fault_stuck = {stuck};\n"
                     f"      {force}\n    end\n`endif")
 
     (out / "faults.txt").write_text("\n".join(rows) + "\n")
-    (out / "lanes.txt").write_text("".join(f"+define+STUCK_FAULT_{index} +fault={index}\n"
+    (out / "lanes.txt").write_text("".join(f"+define+STUCK_GROUP_{index // args.group} +fault={index}\n"
                                            for index in range(len(drawn))))
     (out / "faults.svh").write_text(
         f"localparam int FAULTS = {len(drawn)};\n\n"
