@@ -170,7 +170,9 @@ scan-timed-lines = grep -E '^(chain|capture|ERROR|SCAN)' $(1)
 
 .PHONY: scan-sim-timed scan-sim-zero-delay scan-sim-timed-fault $(addprefix scan-sim-timed-,$(BIST_CORNERS))
 
-scan-sim-timed: $(addprefix scan-sim-timed-,$(BIST_CORNERS))
+# The corners run side by side: each takes about 100 minutes for the 97 loads.
+scan-sim-timed: scan-sim-zero-delay
+	$(MAKE) --no-print-directory -j 2 -o scan-sim-zero-delay $(addprefix scan-sim-timed-,$(BIST_CORNERS))
 
 scan-sim-zero-delay: scan-loads
 	mkdir -p $(SCAN_TIMED_DIR)

@@ -1,8 +1,8 @@
 # sampled stuck-at faults on the logic cells' pins under the scan load set
 # The faults run with tests/scan/idle_memories.sv in place of the kit's memory
 # models, as the enable faults do, and the fault-free machine is run with both.
-# A faulty run ends at its first detection, and each run is compiled with its
-# own fault alone.
+# A faulty run ends at its first detection. Each bench is compiled with the
+# forces of a group of 20 faults alone, and serves the runs of that group.
 STUCK_FAULT_DIR ?= $(CHECK_DIR)/stuck_faults
 STUCK_FAULT_NETLIST ?= $(LAYOUT_DIR)/ocala_fpr.v
 STUCK_FAULT_LOADS ?= $(SCAN_LOADS)
@@ -32,7 +32,7 @@ stuck-faults: scan-chains $(if $(filter $(SCAN_LOADS),$(STUCK_FAULT_LOADS)),scan
 	python3 scripts/stuck_faults.py --netlist $(STUCK_FAULT_NETLIST) --liberty $(CELL_LIB) \
 	  --cell-models $(filter %/sg13g2_stdcell.v,$(SIM_MODELS)) --count $(STUCK_FAULT_COUNT) \
 	  --seed $(STUCK_FAULT_SEED) --out $(STUCK_FAULT_DIR)
-	$(if $(STUCK_FAULT_ONLY),for index in $(STUCK_FAULT_ONLY); do echo "+define+STUCK_FAULT_$$index +fault=$$index"; done,cat $(STUCK_FAULT_DIR)/lanes.txt) \
+	$(if $(STUCK_FAULT_ONLY),for index in $(STUCK_FAULT_ONLY); do grep " +fault=$$index$$" $(STUCK_FAULT_DIR)/lanes.txt; done,cat $(STUCK_FAULT_DIR)/lanes.txt) \
 	  > $(STUCK_FAULT_DIR)/rows.txt
 
 # fault-free machine
@@ -51,7 +51,7 @@ stuck-faults: scan-chains $(if $(filter $(SCAN_LOADS),$(STUCK_FAULT_LOADS)),scan
 
 # one fault a run
 	start=$$(date +%s); \
-	$(POPPY) batch --plain --apart --lanes $(STUCK_FAULT_DIR)/rows.txt --out $(STUCK_FAULT_DIR)/runs -j $(STUCK_FAULT_JOBS) \
+	$(POPPY) batch --plain --lanes $(STUCK_FAULT_DIR)/rows.txt --out $(STUCK_FAULT_DIR)/runs -j $(STUCK_FAULT_JOBS) \
 	  --timeout $(STUCK_FAULT_TIMEOUT) $(STUCK_FAULT_BENCH) $(STUCK_FAULT_MODELS) +reference=$(STUCK_FAULT_REFERENCE) \
 	  > $(STUCK_FAULT_DIR)/batch.log 2>&1; \
 	echo "fault runs: $$(wc -l < $(STUCK_FAULT_DIR)/rows.txt) in $$(( $$(date +%s) - start )) s, $(STUCK_FAULT_JOBS) at a time"
@@ -86,3 +86,22 @@ stuck-faults: scan-chains $(if $(filter $(SCAN_LOADS),$(STUCK_FAULT_LOADS)),scan
 	test $$broken -eq 0 || { grep '^broken run ' $(STUCK_FAULT_DIR)/stuck_faults.txt | head -n 10; \
 	  echo "STUCK FAULTS FAIL: $$broken of $$runs fault runs did not finish"; exit 1; }; \
 	echo "STUCK FAULTS DONE: $$runs fault runs, full list in $(STUCK_FAULT_DIR)/summary.txt"
+
+# cause of every fault left undetected or X only, from the capture model of
+# scripts/scan_loads.py: a register reached but no load found by the pattern
+# set (random-resistant), the memories, the test inputs, the pads, or none
+STUCK_CAUSE_JOBS ?= $(STUCK_FAULT_JOBS)
+
+.PHONY: stuck-fault-causes
+
+stuck-fault-causes:
+	test -s $(STUCK_FAULT_DIR)/stuck_faults.txt
+	grep -E ': (missed|X only)$$' $(STUCK_FAULT_DIR)/stuck_faults.txt \
+	  | awk '{ print $$3, $$4, substr($$5, 10, 1), ($$6 == "X" ? "X-only" : "missed") }' > $(STUCK_FAULT_DIR)/undetected.txt
+	python3 scripts/scan_loads.py --chains $(CHECK_DIR)/scan/chains.txt --netlist $(STUCK_FAULT_NETLIST) \
+	  --liberty $(SCAN_LOAD_LIBERTY) --classify $(STUCK_FAULT_DIR)/undetected.txt --jobs $(STUCK_CAUSE_JOBS) \
+	  > $(STUCK_FAULT_DIR)/causes.txt
+	test $$(wc -l < $(STUCK_FAULT_DIR)/causes.txt) -eq $$(wc -l < $(STUCK_FAULT_DIR)/undetected.txt)
+	paste -d ' ' $(STUCK_FAULT_DIR)/undetected.txt $(STUCK_FAULT_DIR)/causes.txt \
+	  | awk '{ kind = $$4; sub(/^[^:]*: /, ""); count[kind ": " $$0]++ } END { for (key in count) print count[key], key }' \
+	  | sort -k2,2 -k1,1nr | tee $(STUCK_FAULT_DIR)/causes_summary.txt
