@@ -181,6 +181,14 @@ scan-sim-zero-delay: scan-loads
 	  status=$$?; $(call scan-timed-lines,$(SCAN_TIMED_DIR)/scan_sim_zero_delay.log); \
 	  grep -q '^SCAN PASS' $(SCAN_TIMED_DIR)/scan_sim_zero_delay.log && exit $$status; exit 1
 
+# The loads are split into slices that run side by side, each after the
+# chain test, since one timed run takes about 2 minutes a load. A slice's
+# capture i is capture F + i of the zero-delay run, F being the slice's first
+# load, and the chain test's capture comes first in both.
+SCAN_TIMED_SLICES ?= 7
+SCAN_TIMED_BASE = $(POPPY) sim --seed $(SIM_SEED) --threads 1 --build-threads 1 \
+  --top scan_tb +incdir+$(CHECK_DIR)/scan $(SCAN_TIMED_BENCH) $(LAYOUT_DIR)/ocala_fpr.v $(SIM_MODELS)
+
 $(addprefix scan-sim-timed-,$(BIST_CORNERS)): scan-sim-timed-%: scan-sim-zero-delay
 	test -f $(SIGNOFF_RUN)/parasitics/$*.spef
 	LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) SDF_SDC=$(abspath $(SOURCE_DIR)/tests/scan/scan_sdf.sdc) \
@@ -189,18 +197,38 @@ $(addprefix scan-sim-timed-,$(BIST_CORNERS)): scan-sim-timed-%: scan-sim-zero-de
 	  LOG_DIR=$(abspath $(SCAN_TIMED_DIR)) CORNERS=$(firstword $(subst _, ,$*)) NUM_CORES=$(SCAN_TIMED_THREADS) \
 	  > /dev/null || { tail -n 20 $(SCAN_TIMED_DIR)/write_sdf_$*.log; exit 1; }
 	grep '^sdf ' $(SCAN_TIMED_DIR)/write_sdf_$*.log
-	$(SCAN_TIMED_SIM) +timed +unload=$(SCAN_TIMED_DIR)/unload_$*.txt \
-	  -sdf $(BIST_DELAYS_$*):scan_tb.dut=$(SCAN_TIMED_DIR)/ocala_fpr_$*.sdf \
-	  -tchk_report $(SCAN_TIMED_DIR)/timing_checks_$*.txt > $(SCAN_TIMED_DIR)/scan_sim_$*.log 2>&1; \
-	  status=$$?; $(call scan-timed-lines,$(SCAN_TIMED_DIR)/scan_sim_$*.log); \
-	  $(call bist-timing,$(SCAN_TIMED_DIR)/timing_checks_$*.txt); timing=$$?; \
-	  bits=$$(wc -l < $(SCAN_TIMED_DIR)/unload_zero_delay.txt); \
-	  lines=$$(wc -l < $(SCAN_TIMED_DIR)/unload_$*.txt); \
-	  differ=$$(paste -d ' ' $(SCAN_TIMED_DIR)/unload_zero_delay.txt $(SCAN_TIMED_DIR)/unload_$*.txt \
-	    | awk '$$1 != $$4 || $$2 != $$5 || $$3 != $$6' | wc -l); \
-	  echo "scan timed $*: $$differ of $$bits unloaded bits differ from the zero-delay run ($$lines read)"; \
-	  grep -q '^SCAN PASS' $(SCAN_TIMED_DIR)/scan_sim_$*.log && test $$timing -eq 0 && test $$bits -gt 0 \
-	    && test $$lines -eq $$bits && test $$differ -eq 0 && exit $$status; exit 1
+	rm -rf $(SCAN_TIMED_DIR)/$*
+	mkdir -p $(SCAN_TIMED_DIR)/$*
+	grep -v '^//' $(SCAN_LOADS) | awk -v slices=$(SCAN_TIMED_SLICES) -v dir=$(SCAN_TIMED_DIR)/$* \
+	  '{ line[NR] = $$0 } END { loads = NR / 8; size = int((loads + slices - 1) / slices); \
+	     for (s = 0; s * size < loads; s++) { first = s * size; count = (loads - first < size) ? loads - first : size; \
+	       print s, first, count > (dir "/slices.txt"); \
+	       for (i = first * 8 + 1; i <= (first + count) * 8; i++) print line[i] > (dir "/loads_" s ".mem") } }'
+	while read -r slice first count; do \
+	  $(SCAN_TIMED_BASE) -G LOADS=$$count +loads=$(abspath $(SCAN_TIMED_DIR))/$*/loads_$$slice.mem +timed \
+	    +unload=$(SCAN_TIMED_DIR)/$*/unload_$$slice.txt -sdf $(BIST_DELAYS_$*):scan_tb.dut=$(SCAN_TIMED_DIR)/ocala_fpr_$*.sdf \
+	    -tchk_report $(SCAN_TIMED_DIR)/$*/timing_checks_$$slice.txt > $(SCAN_TIMED_DIR)/$*/scan_sim_$$slice.log 2>&1 & \
+	done < $(SCAN_TIMED_DIR)/$*/slices.txt; wait
+	status=0; \
+	while read -r slice first count; do \
+	  log=$(SCAN_TIMED_DIR)/$*/scan_sim_$$slice.log; \
+	  echo "slice $$slice, loads $$first to $$((first + count - 1)):"; $(call scan-timed-lines,$$log) | grep -v '^capture [0-9]*: chain'; \
+	  grep -q '^SCAN PASS' $$log || status=1; \
+	  $(call bist-timing,$(SCAN_TIMED_DIR)/$*/timing_checks_$$slice.txt) || status=1; \
+	done < $(SCAN_TIMED_DIR)/$*/slices.txt; \
+	bits=0; differ=0; \
+	while read -r slice first count; do \
+	  lines=$$(wc -l < $(SCAN_TIMED_DIR)/$*/unload_$$slice.txt); \
+	  test $$lines -eq $$(wc -l < $(SCAN_TIMED_DIR)/unload_zero_delay.txt) || { echo "slice $$slice: $$lines unload lines"; status=1; }; \
+	  counts=$$(paste -d ' ' $(SCAN_TIMED_DIR)/unload_zero_delay.txt $(SCAN_TIMED_DIR)/$*/unload_$$slice.txt \
+	    | awk -v first=$$first -v count=$$count '{ if ($$1 != $$4 || $$2 != $$5 || length($$6) != count + 1) { bad++; next } \
+	        n++; if (substr($$3, 1, 1) != substr($$6, 1, 1)) bad++; \
+	        for (i = 1; i <= count; i++) { n++; if (substr($$3, first + 1 + i, 1) != substr($$6, 1 + i, 1)) bad++ } } \
+	        END { print n + 0, bad + 0 }'); \
+	  bits=$$((bits + $${counts% *})); differ=$$((differ + $${counts#* })); \
+	done < $(SCAN_TIMED_DIR)/$*/slices.txt; \
+	echo "scan timed $*: $$differ of $$bits unloaded bits differ from the zero-delay run"; \
+	test $$status -eq 0 && test $$bits -gt 0 && test $$differ -eq 0
 
 # The bench with scan_en falling 5 ns before group 0's capture pulse and rising
 # 0.5 ns before the first unload pulse, as 3.0's bench had it, must fail at the
