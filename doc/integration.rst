@@ -273,6 +273,69 @@ then stopped and ``test_mode`` raised and held, the outputs keep 0 (run K2,
 which relies on the kit's SRAM model holding its output while the memory is
 disabled).
 
+Scan patterns
+-------------
+
+Release 3.1 (``ID`` 0x0F31) is tested with a chain test and then 97 loads,
+each followed by one capture. The chain test shifts 2 x 784 cycles of the
+sequence 0, 0, 1, 1, repeated, into every chain, k cycles later on chain k,
+and each chain's output, strobed at the end of a cycle, must repeat its
+input one cycle less than the chain's length later (783 cycles on chains 0
+to 3, 782 on chains 4 to 7). The loads are 64 random loads, which
+scripts/scan_loads.py draws with seed 1, then the 33 loads of
+tests/cases/scan_loads_targeted.mem, which set the enables of the clock gates
+that the random loads leave untested. ``make scan-loads`` writes the whole set
+to the scan folder of the checks, as one line for each load and chain, in
+which bit j (counted from the right) is the register at position j + 1 from
+the scan input. In shift cycle c (0 to 783) of a load, chain k takes the bit
+of position 784 - c, so the last bit shifted is position 1. A chain whose
+first register is in scan group 0 would take each bit one cycle later, and in
+3.0 and 3.1 every chain starts in group 3.
+
+.. list-table:: Test time at 25 MHz
+   :header-rows: 1
+
+   * - part
+     - tester cycles
+     - time
+   * - chain test
+     - 1,568
+     - 63 us
+   * - 97 loads, each 784 shift cycles and 3 capture cycles, unloaded during
+       the next shift
+     - 76,339
+     - 3.05 ms
+   * - last unload
+     - 784
+     - 31 us
+   * - total
+     - 78,691
+     - 3.15 ms
+
+The expected unload comes from the zero-delay scan simulation of the
+revision's routed netlist (``make scan-sim-zero-delay``), whose unload file
+gives every register's bit in every capture. That simulation shifts random
+data in its own chain test and captures it once before the first load, so
+its file holds 98 captures, of which the last 97 are the loads'. A bit shown there as unknown is
+masked, and every such bit belongs to the 640 SRAM read data registers of
+the mask table above. Those registers are unknown only where their capture
+gate was open in that load, since a shut gate keeps the loaded bit. The same
+simulation with SDF at both sign-off corners gives the same unload (run K6).
+
+With this set, 338 of the 340 enable faults of the clock gates outside the
+SRAM read capture gates are detected. The other two are stuck-at-1 faults on
+gates whose registers keep their value by their own logic while the gate is
+shut, which no load can detect (run J3). The 24 faults of the SRAM read
+capture gates are left to BIST. A sample of 1,200 stuck-at faults on the pins of the logic cells, drawn
+with seed 1, gives 812 detected by the chain test and the 97 loads, 67.7%
+(95% interval 65.0 to 70.3%), an estimate from the sample (run O1). 104 more
+show only as unknown, most of them on a stopped scan clock, and are not
+counted.
+
+The same loads can be applied to 3.0 (``ID`` 0x0F30), whose chain map is
+3.1's, with 3.0's own expected unload. They do not test 3.0's clock gates,
+which are all open in capture there (run J4).
+
 Memory BIST
 -----------
 

@@ -495,6 +495,16 @@ their headers, so only the DEF files and the GDS streams with the dates zeroed
 compare equal (runs/release.rst, V2). From 6e634b3 on, the GDS is written with
 zero dates, and a rebuild gives the same file.
 
+``RELEASE`` on the command line reaches every make below it, and the commits
+of 1.1 and 2.0 know only their own releases. ``make release-build`` therefore
+passes ``RELEASE=1.0`` to 0be18ab's make (ab646cf, after W19), and ``make
+signoff RELEASE=2.0`` first builds 1.0 in 2.0's work tree with
+``RELEASE=1.0`` (8c16f2a). From 8c16f2a, W21 to W23 signed off 2.0, 1.1 and
+1.0 again with their own scripts passing. W24 gave ``SIGNOFF PASS`` for 3.0
+from fa6613c with every own script passing but the timed scan simulation of
+the 97 loads, which was stopped for time and is open (runs/test_program.rst).
+The lock is not compared in the work trees of 1.0 to 2.0.
+
 Release procedure
 -----------------
 

@@ -199,3 +199,19 @@ cell of an unknown type appended::
 It also failed on a copy with a known 1 mW cell appended (``rows sum to
 103.102 mW, report.json gives 102.102 mW``) and on a missing input file, and
 passed on W13's table (run Q1).
+
+The scan bench's check that every register holds its load bit after the
+shift failed on a copy of the bench whose map from shift cycle to chain
+position was one position off, with two loads of the delivered set::
+
+   ERROR 96800.0 ns: load 0: 3112 registers do not hold their load bit after the shift
+   ERROR 128280.0 ns: load 1: 3193 registers do not hold their load bit after the shift
+
+It passed with the bench as committed on all 97 loads (run K6). ``make
+scan-loads`` stopped with ``tests/cases/scan_loads_targeted.mem was not made
+for 32 random loads of seed 1`` when asked for 32 random loads. ``make
+stuck-faults`` failed with ``STUCK FAULTS FAIL: 1 of 18 fault runs did not
+finish`` on a sample given a lane for a fault that was not drawn, reported a
+chain hold buffer's stuck-at-0 as detected by the chain test, and reported a
+stuck-at-1 on a hold buffer that feeds only a memory data input as missed. ``make
+gate-faults`` fails on 3.0 (run J4).

@@ -707,6 +707,42 @@ The runs of release 3.0 follow.
      - 4c251dc in a fresh clone
      - ``make gds eco-gds`` from synthesis on 4 threads
      - GDS files equal to W18's and to its manifest (9f533d5dda74c173)
+   * - W21
+     - 8c16f2a in a fresh clone
+     - ``make signoff RELEASE=2.0`` at 4 threads
+     - SIGNOFF PASS ocala_fpr-v2_0, 30 passed; own scripts pass; setup +1.195 ns, hold +0.118 ns, 102.10 mW; 110 min
+   * - W22
+     - 8c16f2a in a fresh clone
+     - ``make signoff RELEASE=1.1`` at 4 threads
+     - SIGNOFF PASS ocala_fpr-v1_1, 30 passed; own scripts pass; setup +0.627 ns, hold +0.041 ns, 102.51 mW; 87 min
+   * - W23
+     - 8c16f2a in a fresh clone
+     - ``make signoff RELEASE=1.0`` at 4 threads
+     - SIGNOFF PASS ocala_fpr, 29 passed; own scripts pass; setup +0.952 ns, hold +0.043 ns, 102.47 mW; 71 min
+   * - W24
+     - fa6613c in a fresh clone
+     - ``make signoff RELEASE=3.0`` at 4 threads, after the Makefile and the scan checks changed
+     - SIGNOFF PASS ocala_fpr-v3_0, 31 passed, lock compared; own scripts pass but the timed scan simulation, stopped by hand for time, so the summary reads FAIL; 121 min
+   * - J3
+     - fa6613c, E4 (W18's build)
+     - enable fault simulation under the 97 delivered loads
+     - 338 of 364 detected; the 2 missed are proven untestable; 24 X only (SRAM read capture gates); 1,487 s at 6 jobs
+   * - J3a
+     - e562048, E4
+     - the same, loaded by forces on the kit's register models
+     - results equal to J3's line for line; 4,358 s at 6 jobs
+   * - J4
+     - fa6613c, L14
+     - the same loads on 3.0
+     - 0 of 364 detected, GATE FAULTS FAIL as it must
+   * - K6
+     - fa6613c, E4
+     - scan simulation of the 97 loads, without delays and with SDF at both corners
+     - zero-delay: SCAN PASS, every load in place after its shift; slow and fast corners in 7 slices each: 0 of 651,872 unloaded bits differ, no timing-check violation; 45 min
+   * - O1
+     - 8baa8d7, E4
+     - sampled stuck-at faults, 1,200 drawn with seed 1, under the chain test and the 97 loads
+     - 812 of 1,200 detected, 67.7% (95% interval 65.0 to 70.3%); 104 X only, 284 missed; 7,696 s at 9 jobs
 
 Records of the runs that decided something: placement.rst (P1 to P6),
 route.rst (F1), signoff.rst (W1 to W20, the whole sign-off runs and the
@@ -718,5 +754,6 @@ layout_2_0.rst (L1 to L9, X3, X4), cts_estimate.rst (L10), metal_eco.rst
 (Y1 to Y3), release.rst (V1 to V5), reset_2_0.rst (N1), power_2_0.rst
 (Q1), enable_duty.rst (A1, A2), repair_buffers.rst (U1 to U3),
 reset_tree.rst (N2, N3), layout_3_0.rst (L11 to L14, W15), ir_load.rst (I2,
-I3), power_3_0.rst (Q2) and release_3_1.rst (E3, E4, K3 to K5, J1, J2, M5,
-B2, Z1, Z2, Z4, N4, D6, D7).
+I3), power_3_0.rst (Q2), release_3_1.rst (E3, E4, K3 to K5, J1, J2, M5,
+B2, Z1, Z2, Z4, N4, D6, D7) and test_program.rst (W21 to W24, J3, J3a, J4,
+K6, O1).

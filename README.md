@@ -27,14 +27,17 @@ ocala_fpr-v3_1: 31 passed`, the project's own scripts passing, and `make
 handoff` reading back 105 of 105 items. The kit's whole DRC deck passed on its
 GDS (D7), and a rebuild in another fresh clone of the same commit gave the
 manifest's GDS file (V5). Release 3.0's statement and targets are in
-doc/releases.rst. The figures below come from W18 unless another run is named.
+doc/releases.rst. The figures below come from W18 (commit 4c251dc) unless
+another run is named. The test program's runs J3, J4, K6 and O1 read W18's
+build at commits fa6613c to 587a5e2 (runs/test_program.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
 | metal only | GDS differs from 3.0's in Metal1 to Metal5 and Via1 to Via4 alone, fill included | base layers, ports, pins, pin order and outline equal 3.0's final layout; only Metal2 to Metal5 and Via1 to Via4 differ | W18 |
 | function unchanged | equivalent to 3.0's netlist with `test_mode` low; `ID` 0x0F31 | EQUIVALENT; equivalent to the patched RTL; `ID` 0x0F31 after reset | W18 |
-| capture tests the gates | G7's case detected; 3.0 and 3.1 counted | 243 of 364 enable faults detected (3.0: 0), the 8 update gates' stuck-at-0 among them; 97 missed, listed with causes | W18, J2 |
-| scan | eight chains within 10 flops; shift and capture simulated, with SDF at both corners | 783 to 784 registers; timed unload equal to the zero-delay unload at both corners | W18 |
+| capture tests the gates | every enable fault outside the 12 SRAM read capture gates detected by the delivered loads, or proven untestable; 3.0 counted | 338 of 340 detected, the other 2 proven untestable (stuck-at-1 on gates whose registers hold their value while shut); 3.0: 0 of 364, and the check fails as it must | J3, J4 |
+| scan | eight chains within 10 flops; shift and capture simulated, with SDF at both corners | 783 to 784 registers; the 97 delivered loads shifted and captured, timed unload equal to the zero-delay unload at both corners | W18, K6 |
+| production patterns | a chain test and loads for a stated test time; a sampled stuck-at figure, stated as an estimate | a chain test and 64 random and 33 targeted loads, 78,691 cycles or 3.15 ms at 25 MHz; a sample of 1,200 stuck-at pin faults: 812 detected, 67.7% (95% interval 65.0 to 70.3%), an estimate; 104 X only, listed apart | K6, O1 |
 | core clock, setup | 8.333 ns at the slow corner, 0.5 ns kept | +0.810 ns (func and bist, slow corner, extracted) | W18 |
 | hold, every mode | at least +0.10 ns at both corners | +0.119 ns in func, bist, shift and capture at the fast corner | W18 |
 | power at the workload | at most 92.0 mW | 86.8 mW (80.3 mW of core with the ring SRAM correction) | W18 |
@@ -55,17 +58,26 @@ testbench; constraints for the four modes; synthesis, scan, floorplan, power
 grid, placement, clock and reset trees, routing, seal ring and fill; the
 spare islands and the revision field; the metal-only ECO stage of 3.1 with
 its layer compare, proof against 3.0 and enable fault simulation; the hand-off
-views with their read-back; the IR run at sign-off's power.
+views with their read-back; the IR run at sign-off's power; the production
+scan patterns with their enable fault and sampled stuck-at figures
+(runs/test_program.rst); releases 1.0, 1.1 and 2.0 built and signed off again
+from the current Makefile, each with `SIGNOFF PASS` and its own scripts
+passing (W21 to W23).
 
 Open:
-- 97 of 364 enable faults escape the 16 random loads, mostly enables that
-  decode one row buffer column, FIFO entry or histogram bin. The 12 SRAM
-  read-capture gates stay covered by BIST alone (runs/release_3_1.rst).
+- The 12 SRAM read capture gates stay covered by BIST alone, since their
+  registers capture unknown data in test mode (24 enable faults).
+- The sampled stuck-at coverage of the delivered set is 67.7% (95% interval
+  65.0 to 70.3%, run O1). Of the 284 missed faults, 201 are random-resistant
+  (a load exists that the set lacks), 43 redundant, 24 reach only memory
+  inputs, 15 lie in test-mode logic and 1 in pad logic; 104 more are X only,
+  86 of them on stopped scan clocks (runs/test_program.rst).
 - Capture power was not compared with 3.0, since sign-off's power check runs
   the functional workload only.
-- `RELEASE=2.0`, `1.1` and `1.0` were not signed off again after the
-  Makefile's release selection changed. `RELEASE=3.0` was (W20, SIGNOFF
-  PASS), once a stop in its build of 1.0 (W19) was fixed.
+- `make signoff RELEASE=3.0` after the Makefile changed (W24) gave `SIGNOFF
+  PASS ocala_fpr-v3_0: 31 passed` with the lock compared and every own script
+  passing but the timed scan simulation of the 97 loads, which was stopped
+  for time (about 100 minutes a corner) and was not run on 3.0.
 - The spare cells are 3.7% of the logic cells of 2.0's count, over the 2%
   asked, since the 200 um rule over the corridor, slice channels and side
   margins sets the count (runs/layout_2_0.rst).
@@ -80,8 +92,9 @@ Open:
   the cells give in it (53.24% with the spares), not a chosen 53%.
 - Sign-off's rtl check rests 15 of 22,343 compare points (the censor's window
   width) on random cycles. Two mutants survive, both acting only in test
-  mode (runs/mutants.rst). Its electrical check did not flag the two nets of
-  9 loads in the first form of the ECO (E3), for a cause not looked into.
+  mode (runs/mutants.rst). Its electrical check passed the two nets of 9
+  load pins in the first form of the ECO (E3), which drove 8 cells each; the
+  help does not say whether it counts pins or cells (runs/release_3_1.rst).
 - The hand-off's Liberty models read the result port pessimistic and carry no
   arc into `res_clk`, and the host check at the pads covers one reset and one
   sensor phase (runs/handoff.rst).
@@ -105,7 +118,8 @@ part of the repository.
 | `make signoff` | release 3.0 from synthesis to GDS, then 3.1 as its metal-only ECO, sign-off of 3.1 and its own checks (with the GDS layer compare, the proof against 3.0's netlist, the enable fault simulation and the scan simulation with SDF); `SIGNOFF_FLAGS=--release` applies the release bars; `RELEASE=3.0` signs off 3.0 with 1.0's rebuilt layout for the frozen outline; `RELEASE=2.0`, `1.1` or `1.0` signs off that release in a work tree of its commit |
 | `make handoff` | after `make signoff`: GDS, LEF, Liberty, netlists, SPEF, SDC, IR reports, pinout and BIST logs in build/handoff, read back against sign-off, with a manifest |
 | `make drc-full` | sign-off's DRC with the kit's extra rules on the final GDS (over an hour) |
-| `make metal-eco`, `make metal-eco-layers`, `make eco-equiv-base`, `make gate-faults`, `make gate-test-mutant` | release 3.1 on 3.0's routed database, its GDS layers against 3.0's, its netlist against 3.0's with `test_mode` low, the enable fault simulation, and its mutant |
+| `make metal-eco`, `make metal-eco-layers`, `make eco-equiv-base`, `make gate-faults`, `make gate-test-mutant` | release 3.1 on 3.0's routed database, its GDS layers against 3.0's, its netlist against 3.0's with `test_mode` low, the enable fault simulation under the delivered loads, and its mutant |
+| `make scan-loads`, `make scan-loads-targeted`, `make stuck-faults`, `make stuck-fault-causes` | the delivered scan loads (random and the committed targeted ones), the targeted loads made again from the routed netlist, the sampled stuck-at fault simulation (about an hour at 9 jobs), and the cause of each fault it leaves undetected |
 | `make release-build`, `make release-hashes` | 1.0 and 1.1 rebuilt from their commit, and their DEF and GDS compared with runs/release_hashes.csv |
 | `make reset-network`, `make power-breakdown`, `make enable-duty` | the core reset's insertion delay and recovery, and power by group, on the final layout; clock gate duties and state writes in the workload on the RTL |
 | `make port-timing`, `make host-sim`, `make bist-sim`, `make scan-sim-timed` | the result port against its targets, the host's capture at the pads, BIST and scan on the routed netlist with SDF at both corners |
