@@ -15,6 +15,7 @@ FIGURES = {
     "eco-equiv-base": r"Verdict",
     "gate-faults": r"^(fault-free|fault runs|gate faults|GATE FAULTS|broken run)",
     "scan-sim-timed": r"^(sdf |timing checks|scan timed|capture: \d+ registers|SCAN (PASS|FAIL)|ERROR|no layout)",
+    "fault-model": r"^(fault coverage|test coverage|FAULT MODEL|proof contradicted)",
 }
 
 

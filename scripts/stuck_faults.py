@@ -259,21 +259,11 @@ def net_of(tokens, where):
     raise CheckError(f"{where}: connection {' '.join(tokens)} is not a single net")
 
 
-def main():
-    parser = argparse.ArgumentParser(description="Sample stuck-at faults on the pins of the logic cells.")
-    parser.add_argument("--netlist", required=True)
-    parser.add_argument("--liberty", required=True)
-    parser.add_argument("--cell-models", required=True, help="the kit's Verilog models of the standard cells")
-    parser.add_argument("--top", default="ocala_fpr")
-    parser.add_argument("--count", type=int, default=1200)
-    parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--group", type=int, default=20, help="faults compiled into one bench")
-    parser.add_argument("--out", required=True)
-    args = parser.parse_args()
-
-    cells = read_liberty(args.liberty)
-    wires = model_wires(args.cell_models)
-    instances = read_netlist(args.netlist, args.top)
+def fault_universe(netlist, liberty, top):
+    """Stuck-at 0 and 1 on every connected pin of the logic cells, in netlist
+    order, with the counts of what was left out."""
+    cells = read_liberty(liberty)
+    instances = read_netlist(netlist, top)
 
     excluded = dict.fromkeys(KINDS, 0)
     logic_cells = 0
@@ -289,7 +279,7 @@ def main():
             excluded[kind] += 1
             continue
         if cell not in cells:
-            raise CheckError(f"{plain(name)}: cell {cell} is not in {args.liberty}")
+            raise CheckError(f"{plain(name)}: cell {cell} is not in {liberty}")
         library = cells[cell]["pins"]
         unknown = set(connections) - set(library)
         if unknown:
@@ -309,6 +299,23 @@ def main():
             pins[direction] += 1
             for stuck in (0, 1):
                 universe.append((cell, name, pin, direction, net, stuck, outputs, connections))
+    return universe, cells, excluded, logic_cells, pins, unconnected
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Sample stuck-at faults on the pins of the logic cells.")
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--liberty", required=True)
+    parser.add_argument("--cell-models", required=True, help="the kit's Verilog models of the standard cells")
+    parser.add_argument("--top", default="ocala_fpr")
+    parser.add_argument("--count", type=int, default=1200)
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--group", type=int, default=20, help="faults compiled into one bench")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    wires = model_wires(args.cell_models)
+    universe, cells, excluded, logic_cells, pins, unconnected = fault_universe(args.netlist, args.liberty, args.top)
 
     if args.count > len(universe):
         raise CheckError(f"{args.count} faults asked for, the universe holds {len(universe)}")
