@@ -5,10 +5,10 @@ CHECK_DIR = $(BUILD)/checks/$(SIGNOFF_STAGE)
 SIGNOFF_OUT ?= $(BUILD)/signoff/run_$(SIGNOFF_STAGE)
 LAYOUT_TARGET = $(if $(filter final,$(SIGNOFF_STAGE)),gds,place)
 OWN_CHECKS = scan-sim reset-sim hold-buffers floorplan-check spare-distance
-# 3.1 also compares its GDS layers and netlist with 3.0's and simulates the
-# enable faults
+# 3.1 also compares its GDS layers and netlist with 3.0's, simulates the
+# enable faults, and grades the pattern set on the whole stuck-at list
 ifeq ($(RELEASE),3.1)
-OWN_CHECKS += metal-eco-layers eco-equiv-base gate-faults
+OWN_CHECKS += metal-eco-layers eco-equiv-base gate-faults fault-model
 endif
 # checks that read sign-off's results: the result port at the pads and the
 # timed scan simulation its parasitics, the IR drop its activity, parasitics

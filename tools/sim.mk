@@ -13,13 +13,17 @@ SIM_MODELS = $(KIT_LIB)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 NETLIST_SIM = $(POPPY) sim -nospecify --seed $(SIM_SEED)
 BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))')
 
-.PHONY: scan-sim reset-sim activity-workload activity-scan scan-loads scan-loads-targeted
+.PHONY: scan-sim reset-sim activity-workload activity-scan scan-loads scan-loads-targeted scan-loads-stuck
 
-# production pattern set: random loads from a seed, then the committed loads
-# aimed at the enable faults that those miss (scripts/scan_loads.py)
+# production pattern set: random loads from a seed, the committed loads aimed
+# at the enable faults that those miss (scripts/scan_loads.py), then the
+# committed loads for the stuck-at faults that all of those leave
+# (scripts/stuck_loads.py)
 SCAN_RANDOM_LOADS ?= 64
 SCAN_LOAD_SEED ?= 1
 SCAN_TARGETED_LOADS ?= tests/cases/scan_loads_targeted.mem
+SCAN_STUCK_LOADS ?= tests/cases/scan_loads_stuck.mem
+SCAN_STUCK_PROOFS ?= tests/cases/scan_loads_stuck_proofs.txt
 SCAN_LOAD_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SCAN_LOADS = $(CHECK_DIR)/scan/scan_loads.mem
 scan-load-count = $$(( $$(grep -vc '^//' $(SCAN_LOADS)) / 8 ))
@@ -30,7 +34,10 @@ scan-loads: scan-chains
 	  --seed $(SCAN_LOAD_SEED) --random-out $(CHECK_DIR)/scan/scan_loads_random.mem
 	grep -q '^// .* that $(SCAN_RANDOM_LOADS) random loads (seed $(SCAN_LOAD_SEED)) miss' $(SCAN_TARGETED_LOADS) \
 	  || { echo "$(SCAN_TARGETED_LOADS) was not made for $(SCAN_RANDOM_LOADS) random loads of seed $(SCAN_LOAD_SEED)"; exit 1; }
-	cat $(CHECK_DIR)/scan/scan_loads_random.mem $(SCAN_TARGETED_LOADS) > $(SCAN_LOADS)
+	earlier=$$(( $(SCAN_RANDOM_LOADS) + $$(grep -vc '^//' $(SCAN_TARGETED_LOADS)) / 8 )); \
+	grep -q "^// .* stuck-at faults that $$earlier earlier loads leave undetected" $(SCAN_STUCK_LOADS) \
+	  || { echo "$(SCAN_STUCK_LOADS) was not made after $$earlier earlier loads"; exit 1; }
+	cat $(CHECK_DIR)/scan/scan_loads_random.mem $(SCAN_TARGETED_LOADS) $(SCAN_STUCK_LOADS) > $(SCAN_LOADS)
 	echo "scan loads: $(scan-load-count) ($(SCAN_RANDOM_LOADS) random, seed $(SCAN_LOAD_SEED))"
 
 # the targeted loads again, from the layout under test (not run by sign-off)
@@ -39,6 +46,17 @@ scan-loads-targeted: scan-chains
 	  --seed $(SCAN_LOAD_SEED) --random-out $(CHECK_DIR)/scan/scan_loads_random.mem \
 	  --netlist $(LAYOUT_DIR)/ocala_fpr.v --liberty $(SCAN_LOAD_LIBERTY) --gates $(CHECK_DIR)/scan/gates.txt \
 	  --targeted-out $(SCAN_TARGETED_LOADS) --report $(CHECK_DIR)/scan/scan_loads_targeted.txt
+
+# the stuck-at loads again, from the layout under test (not run by sign-off)
+STUCK_LOAD_JOBS ?= $(THREADS)
+STUCK_LOAD_TOTAL ?= 1000
+
+scan-loads-stuck: scan-loads-targeted
+	cat $(CHECK_DIR)/scan/scan_loads_random.mem $(SCAN_TARGETED_LOADS) > $(CHECK_DIR)/scan/scan_loads_earlier.mem
+	ulimit -s unlimited; python3 scripts/stuck_loads.py --chains $(CHECK_DIR)/scan/chains.txt \
+	  --netlist $(LAYOUT_DIR)/ocala_fpr.v --liberty $(SCAN_LOAD_LIBERTY) --loads $(CHECK_DIR)/scan/scan_loads_earlier.mem \
+	  --total $(STUCK_LOAD_TOTAL) --seed $(SCAN_LOAD_SEED) --jobs $(STUCK_LOAD_JOBS) \
+	  --out $(SCAN_STUCK_LOADS) --proofs $(SCAN_STUCK_PROOFS)
 
 # shift and capture through every chain, and each load of the pattern set
 scan-sim: scan-loads
@@ -170,7 +188,7 @@ scan-timed-lines = grep -E '^(chain|capture|ERROR|SCAN)' $(1)
 
 .PHONY: scan-sim-timed scan-sim-zero-delay scan-sim-timed-fault $(addprefix scan-sim-timed-,$(BIST_CORNERS))
 
-# The corners run side by side: each takes about 100 minutes for the 97 loads.
+# The corners run side by side.
 scan-sim-timed: scan-sim-zero-delay
 	$(MAKE) --no-print-directory -j 2 -o scan-sim-zero-delay $(addprefix scan-sim-timed-,$(BIST_CORNERS))
 
@@ -182,10 +200,18 @@ scan-sim-zero-delay: scan-loads
 	  grep -q '^SCAN PASS' $(SCAN_TIMED_DIR)/scan_sim_zero_delay.log && exit $$status; exit 1
 
 # The loads are split into slices that run side by side, each after the
-# chain test, since one timed run takes about 2 minutes a load. A slice's
-# capture i is capture F + i of the zero-delay run, F being the slice's first
-# load, and the chain test's capture comes first in both.
+# chain test, since one timed run takes about 3 minutes a load. A slice's
+# capture i is the zero-delay run's capture of the slice's load i, and the
+# chain test's capture comes first in both.
+# Sign-off times a stated part of the set, since the whole set would take
+# about 40 hours of processor time a corner: every SCAN_TIMED_RANDOM_SHARE-th
+# random load and every SCAN_TIMED_TARGETED_SHARE-th of the loads after them
+# (the enable and stuck-at files, in that order), each counted from the first.
+# SCAN_TIMED_PART=all times the whole set.
 SCAN_TIMED_SLICES ?= 7
+SCAN_TIMED_PART ?= share
+SCAN_TIMED_RANDOM_SHARE ?= 8
+SCAN_TIMED_TARGETED_SHARE ?= 8
 SCAN_TIMED_BASE = $(POPPY) sim --seed $(SIM_SEED) --threads 1 --build-threads 1 \
   --top scan_tb +incdir+$(CHECK_DIR)/scan $(SCAN_TIMED_BENCH) $(LAYOUT_DIR)/ocala_fpr.v $(SIM_MODELS)
 
@@ -200,10 +226,19 @@ $(addprefix scan-sim-timed-,$(BIST_CORNERS)): scan-sim-timed-%: scan-sim-zero-de
 	rm -rf $(SCAN_TIMED_DIR)/$*
 	mkdir -p $(SCAN_TIMED_DIR)/$*
 	grep -v '^//' $(SCAN_LOADS) | awk -v slices=$(SCAN_TIMED_SLICES) -v dir=$(SCAN_TIMED_DIR)/$* \
-	  '{ line[NR] = $$0 } END { loads = NR / 8; size = int((loads + slices - 1) / slices); \
-	     for (s = 0; s * size < loads; s++) { first = s * size; count = (loads - first < size) ? loads - first : size; \
-	       print s, first, count > (dir "/slices.txt"); \
-	       for (i = first * 8 + 1; i <= (first + count) * 8; i++) print line[i] > (dir "/loads_" s ".mem") } }'
+	  -v part=$(SCAN_TIMED_PART) -v random=$(SCAN_RANDOM_LOADS) -v random_share=$(SCAN_TIMED_RANDOM_SHARE) \
+	  -v targeted_share=$(SCAN_TIMED_TARGETED_SHARE) \
+	  '{ line[NR] = $$0 } END { loads = NR / 8; \
+	     for (p = 0; p < loads; p++) \
+	       if (part == "all" || (p < random && p % random_share == 0) || (p >= random && (p - random) % targeted_share == 0)) \
+	         chosen[n++] = p; \
+	     size = int((n + slices - 1) / slices); \
+	     for (s = 0; s * size < n; s++) { first = s * size; count = (n - first < size) ? n - first : size; \
+	       list = ""; \
+	       for (i = first; i < first + count; i++) { list = list (i > first ? "," : "") chosen[i]; \
+	         for (j = chosen[i] * 8 + 1; j <= chosen[i] * 8 + 8; j++) print line[j] > (dir "/loads_" s ".mem") } \
+	       print s, list, count > (dir "/slices.txt") } \
+	     print "scan timed part: " n " of " loads " loads (" part ")" }'
 	while read -r slice first count; do \
 	  $(SCAN_TIMED_BASE) -G LOADS=$$count +loads=$(abspath $(SCAN_TIMED_DIR))/$*/loads_$$slice.mem +timed \
 	    +unload=$(SCAN_TIMED_DIR)/$*/unload_$$slice.txt -sdf $(BIST_DELAYS_$*):scan_tb.dut=$(SCAN_TIMED_DIR)/ocala_fpr_$*.sdf \
@@ -212,7 +247,7 @@ $(addprefix scan-sim-timed-,$(BIST_CORNERS)): scan-sim-timed-%: scan-sim-zero-de
 	status=0; \
 	while read -r slice first count; do \
 	  log=$(SCAN_TIMED_DIR)/$*/scan_sim_$$slice.log; \
-	  echo "slice $$slice, loads $$first to $$((first + count - 1)):"; $(call scan-timed-lines,$$log) | grep -v '^capture [0-9]*: chain'; \
+	  echo "slice $$slice, $$count loads:"; $(call scan-timed-lines,$$log) | grep -v '^capture [0-9]*: chain'; \
 	  grep -q '^SCAN PASS' $$log || status=1; \
 	  $(call bist-timing,$(SCAN_TIMED_DIR)/$*/timing_checks_$$slice.txt) || status=1; \
 	done < $(SCAN_TIMED_DIR)/$*/slices.txt; \
@@ -221,9 +256,10 @@ $(addprefix scan-sim-timed-,$(BIST_CORNERS)): scan-sim-timed-%: scan-sim-zero-de
 	  lines=$$(wc -l < $(SCAN_TIMED_DIR)/$*/unload_$$slice.txt); \
 	  test $$lines -eq $$(wc -l < $(SCAN_TIMED_DIR)/unload_zero_delay.txt) || { echo "slice $$slice: $$lines unload lines"; status=1; }; \
 	  counts=$$(paste -d ' ' $(SCAN_TIMED_DIR)/unload_zero_delay.txt $(SCAN_TIMED_DIR)/$*/unload_$$slice.txt \
-	    | awk -v first=$$first -v count=$$count '{ if ($$1 != $$4 || $$2 != $$5 || length($$6) != count + 1) { bad++; next } \
+	    | awk -v list=$$first -v count=$$count 'BEGIN { split(list, chosen, ",") } \
+	        { if ($$1 != $$4 || $$2 != $$5 || length($$6) != count + 1) { bad++; next } \
 	        n++; if (substr($$3, 1, 1) != substr($$6, 1, 1)) bad++; \
-	        for (i = 1; i <= count; i++) { n++; if (substr($$3, first + 1 + i, 1) != substr($$6, 1 + i, 1)) bad++ } } \
+	        for (i = 1; i <= count; i++) { n++; if (substr($$3, chosen[i] + 2, 1) != substr($$6, 1 + i, 1)) bad++ } } \
 	        END { print n + 0, bad + 0 }'); \
 	  bits=$$((bits + $${counts% *})); differ=$$((differ + $${counts#* })); \
 	done < $(SCAN_TIMED_DIR)/$*/slices.txt; \
