@@ -39,6 +39,7 @@ include tools/power_breakdown.mk
 include tools/enable_duty.mk
 include tools/gate_fault.mk
 include tools/stuck_fault.mk
+include tools/fault_model.mk
 
 # continuous integration, as the README's test command runs it
 ci:
