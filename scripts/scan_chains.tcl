@@ -144,6 +144,7 @@ set first_groups {}
 set load_starts {}
 set load_ends {}
 set load_samples {}
+set power_ups {}
 set samples [dict create 0 {} 1 {} 2 {} 3 {}]
 set behind [dict create]
 set chained [dict create]
@@ -199,6 +200,8 @@ for {set k 0} {$k < 8} {incr k} {
     lappend load_starts "    dut.$register.load_enable = 1'b1;"
     lappend load_ends "    dut.$register.load_enable = 1'b0;"
     lappend load_samples "    loaded\[$k\]\[$position\] = dut.$register.Q;"
+    lappend power_ups "    dut.$register.power_up_value = value;"
+    lappend power_ups "    dut.$register.power_up = 1'b1;"
     set net [[$inst findITerm Q] getNet]
   }
   lappend lengths $position
@@ -252,8 +255,8 @@ puts $include [join $load_samples "\n"]
 puts $include "endtask"
 close $include
 
-# direct loads for the fault benches, through the load input of the register
-# models in tests/scan/load_flops.v
+# direct loads and power-up values for the fault benches, through the inputs
+# that the register models in tests/scan/load_flops.v add
 # Forces on the kit model's internal nets would do the same, but their mere
 # presence slows the simulation of every cycle about 60 times.
 set include [open $out_dir/loads.svh w]
@@ -263,6 +266,10 @@ puts $include "endtask"
 puts $include ""
 puts $include "task automatic end_load();"
 puts $include [join $load_ends "\n"]
+puts $include "endtask"
+puts $include ""
+puts $include "task automatic set_power_up(input logic value);"
+puts $include [join $power_ups "\n"]
 puts $include "endtask"
 close $include
 

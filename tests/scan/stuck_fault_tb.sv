@@ -51,7 +51,6 @@ module stuck_fault_tb #(parameter int LOADS = 32);
   typedef enum {SHIFT, ENTER_CAPTURE, CAPTURE, LEAVE_CAPTURE} step_t;
 
   localparam int CHAIN_CYCLES = 2 * LONGEST;
-  localparam string REFERENCE_PARTS [2] = '{".chain", ".capture"};
 
   logic [LONGEST-1:0] loads [LOADS * 8];
   logic [7:0] shifted [CHAIN_CYCLES];
@@ -125,13 +124,29 @@ module stuck_fault_tb #(parameter int LOADS = 32);
         load_bits[k][position] = loads[p * 8 + k][position - 1];
   endtask
 
-  task automatic report_detected(input int fault, input string where);
-    $display("fault %0d %s stuck-at-%0d: detected by %s", fault, fault_site, fault_stuck, where);
+  task automatic end_run();
     if (errors == 0)
       $display("STUCK FAULT RUN PASS");
     else
       $error("STUCK FAULT RUN FAIL: %0d errors", errors);
     $finish;
+  endtask
+
+  task automatic report_detected(input int fault, input string where);
+    $display("fault %0d %s stuck-at-%0d: detected by %s", fault, fault_site, fault_stuck, where);
+    end_run();
+  endtask
+
+  task automatic check_chain_test();
+    for (int k = 0; k < 8; k++) begin
+      int bad;
+      bad = 0;
+      for (int cycle = CHAIN_LENGTH[k] - 1; cycle < CHAIN_CYCLES; cycle++)
+        bad += chain_out[cycle][k] !== shifted[cycle - CHAIN_LENGTH[k] + 1][k];
+      if (bad > 0)
+        fail($sformatf("chain test: chain %0d, %0d of %0d bits differ after %0d registers", k, bad,
+                       CHAIN_CYCLES - CHAIN_LENGTH[k] + 1, CHAIN_LENGTH[k]));
+    end
   endtask
 
   // 0011 repeating, a quarter period later in every chain
@@ -144,6 +159,7 @@ module stuck_fault_tb #(parameter int LOADS = 32);
 
   initial begin
     int fault;
+    int power_up;
     int load_errors;
     int capture_errors;
     int detected_at;
@@ -154,6 +170,9 @@ module stuck_fault_tb #(parameter int LOADS = 32);
 
     fault = -1;
     void'($value$plusargs("fault=%d", fault));
+    power_up = -1;
+    if ($value$plusargs("power_up=%d", power_up) && power_up != 0 && power_up != 1)
+      $fatal(1, "+power_up=%0d: the power-up value is 0 or 1", power_up);
     if (!$value$plusargs("reference=%s", path))
       $fatal(1, "no +reference=PATH");
     if (!$value$plusargs("loads=%s", load_file))
@@ -179,20 +198,33 @@ module stuck_fault_tb #(parameter int LOADS = 32);
     end
 
     // A faulty run reads the reference first and ends at the first known
-    // difference, in the chain test or in a capture.
+    // difference, in the chain test or in a capture. A run with a power-up
+    // value ends with the chain test, and its reference has no captures.
     if (fault >= 0) begin
-      foreach (REFERENCE_PARTS[i]) begin
+      string parts [$];
+      parts = '{".chain"};
+      if (power_up < 0)
+        parts.push_back(".capture");
+      foreach (parts[i]) begin
         int file;
-        file = $fopen({path, REFERENCE_PARTS[i]}, "r");
+        file = $fopen({path, parts[i]}, "r");
         if (file == 0)
-          $fatal(1, "no reference %s%s", path, REFERENCE_PARTS[i]);
+          $fatal(1, "no reference %s%s", path, parts[i]);
         $fclose(file);
       end
       $readmemb({path, ".chain"}, reference_chain);
-      $readmemb({path, ".capture"}, reference_captures);
+      if (power_up < 0)
+        $readmemb({path, ".capture"}, reference_captures);
     end
     unknown_only = 0;
     detected_at = -1;
+
+    // The power-up value is set once time zero has settled, so that a reset
+    // already asserted ends it and no start-up edge of a clock does.
+    if (power_up >= 0) begin
+      #0;
+      set_power_up(power_up[0]);
+    end
 
     #20.0 rst_n = 1;
     #20.0;
@@ -220,6 +252,17 @@ module stuck_fault_tb #(parameter int LOADS = 32);
         end
       if (detected_at == 0)
         report_detected(fault, "the chain test");
+    end
+
+    if (power_up >= 0) begin
+      if (fault >= 0) begin
+        $display("fault %0d %s stuck-at-%0d: %s", fault, fault_site, fault_stuck, unknown_only ? "X only" : "missed");
+      end else begin
+        check_chain_test();
+        $writememb({path, ".chain"}, chain_out);
+        $display("fault-free: chain test of %0d cycles from power-up value %0d", CHAIN_CYCLES, power_up);
+      end
+      end_run();
     end
 
     // direct load, one shift cycle, then capture
@@ -265,15 +308,7 @@ module stuck_fault_tb #(parameter int LOADS = 32);
 
     // fault-free machine: checks, then the reference
     if (fault < 0) begin
-      for (int k = 0; k < 8; k++) begin
-        int bad;
-        bad = 0;
-        for (int cycle = CHAIN_LENGTH[k] - 1; cycle < CHAIN_CYCLES; cycle++)
-          bad += chain_out[cycle][k] !== shifted[cycle - CHAIN_LENGTH[k] + 1][k];
-        if (bad > 0)
-          fail($sformatf("chain test: chain %0d, %0d of %0d bits differ after %0d registers", k, bad,
-                         CHAIN_CYCLES - CHAIN_LENGTH[k] + 1, CHAIN_LENGTH[k]));
-      end
+      check_chain_test();
       if (load_errors > 0)
         fail($sformatf("%0d register outputs differ from their load bits after the direct loads", load_errors));
       if (capture_errors > 0)
@@ -282,11 +317,7 @@ module stuck_fault_tb #(parameter int LOADS = 32);
       $writememb({path, ".capture"}, captures);
       $display("fault-free: chain test of %0d cycles, %0d loads, %0d registers behind a shut clock gate, %0d behind an unknown one",
                CHAIN_CYCLES, LOADS, shut_registers, unknown_gate_registers);
-      if (errors == 0)
-        $display("STUCK FAULT RUN PASS");
-      else
-        $error("STUCK FAULT RUN FAIL: %0d errors", errors);
-      $finish;
+      end_run();
     end
 
     // faulty machine: no known difference anywhere
@@ -294,12 +325,7 @@ module stuck_fault_tb #(parameter int LOADS = 32);
       $display("fault %0d %s stuck-at-%0d: X only", fault, fault_site, fault_stuck);
     else
       $display("fault %0d %s stuck-at-%0d: missed", fault, fault_site, fault_stuck);
-
-    if (errors == 0)
-      $display("STUCK FAULT RUN PASS");
-    else
-      $error("STUCK FAULT RUN FAIL: %0d errors", errors);
-    $finish;
+    end_run();
   end
 
 endmodule
