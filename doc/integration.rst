@@ -329,8 +329,15 @@ shut, which no load can detect (run J3). The 24 faults of the SRAM read
 capture gates are left to BIST. A sample of 1,200 stuck-at faults on the pins of the logic cells, drawn
 with seed 1, gives 812 detected by the chain test and the 97 loads, 67.7%
 (95% interval 65.0 to 70.3%), an estimate from the sample (run O1). 104 more
-show only as unknown, most of them on a stopped scan clock, and are not
-counted.
+show only as unknown, most of them on a stopped scan clock, since the
+registers behind a stopped clock keep their power-up value, which the
+simulation starts unknown. Such a fault is counted as detected by the chain
+test only if the chain test's unload differs from the expected unload both
+with every register started at 0 and with every register started at 1, each
+against the fault-free unload from the same start. This holds for 91 of the
+104, all 86 on clock paths among them, which gives 903 detected, 75.3% with
+a 95% interval of 72.7 to 77.6% (run O2). The other 13 stay unknown and are
+not counted. Ten of them lie behind the memories' unknown outputs.
 
 The same loads can be applied to 3.0 (``ID`` 0x0F30), whose chain map is
 3.1's, with 3.0's own expected unload. They do not test 3.0's clock gates,

@@ -215,3 +215,20 @@ finish`` on a sample given a lane for a fault that was not drawn, reported a
 chain hold buffer's stuck-at-0 as detected by the chain test, and reported a
 stuck-at-1 on a hold buffer that feeds only a memory data input as missed. ``make
 gate-faults`` fails on 3.0 (run J4).
+
+The power-up check of ``make stuck-faults`` failed on a copy of the stuck-at
+bench that does not call ``set_power_up``, named by ``SOURCE_DIR``, with one
+fault::
+
+   power-up check: 0 of the first 6256 unloaded bits differ between power-up 0 and 1, 5373 unknown without a power-up value, 0 known bits changed, 0 malformed lines
+   STUCK FAULTS FAIL: the power-up value did not take effect in the fault-free runs
+
+The target stopped there, before the fault runs. With the committed bench
+5,373 bits differ and the check passes (run O2). On a copy of O2's results
+with the output of one power-up run removed, the steps after the runs gave
+(paths shortened)::
+
+   broken power-up run 5, +define+STUCK_GROUP_0 +fault=7 +power_up=1 +reference=.../stuck_faults/fault_free_power_up_1: .../power_up_runs/rows/5
+   STUCK FAULTS FAIL: 1 power-up runs did not finish, 1 X-only faults lack a run
+
+and the summary left fault 7 X only.

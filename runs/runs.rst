@@ -743,6 +743,10 @@ The runs of release 3.0 follow.
      - 8baa8d7, E4
      - sampled stuck-at faults, 1,200 drawn with seed 1, under the chain test and the 97 loads
      - 812 of 1,200 detected, 67.7% (95% interval 65.0 to 70.3%); 104 X only, 284 missed; 7,696 s at 9 jobs
+   * - O2
+     - 2273157, E4
+     - O1's 104 X-only faults again through the chain test, from power-up values 0 and 1
+     - 91 detected from both and credited, 13 left X only; with O1: 903 of 1,200, 75.3% (95% interval 72.7 to 77.6%); 63 min at 7 jobs
 
 Records of the runs that decided something: placement.rst (P1 to P6),
 route.rst (F1), signoff.rst (W1 to W20, the whole sign-off runs and the
@@ -756,4 +760,4 @@ layout_2_0.rst (L1 to L9, X3, X4), cts_estimate.rst (L10), metal_eco.rst
 reset_tree.rst (N2, N3), layout_3_0.rst (L11 to L14, W15), ir_load.rst (I2,
 I3), power_3_0.rst (Q2), release_3_1.rst (E3, E4, K3 to K5, J1, J2, M5,
 B2, Z1, Z2, Z4, N4, D6, D7) and test_program.rst (W21 to W24, J3, J3a, J4,
-K6, O1).
+K6, O1, O2).

@@ -279,3 +279,256 @@ the enable faults. Most of the X-only faults are stuck clocks, which the
 chain test would show on silicon for either power-up value but which the
 simulation, starting unknown, cannot count. Neither was pursued here. The
 classification is the model's, not a simulation of each fault's test.
+
+O2, stopped clocks at both power-up values
+------------------------------------------
+
+A stuck-at fault that stops a scan clock or a gated clock leaves the
+registers behind it at their power-up value. The rst_n pulse at the start of
+the bench clears only the registers whose reset pin follows it, and the
+other 5,373 chain registers start unknown in the simulation. O1 could
+therefore not count these faults, although the chain test unloads a stopped
+segment as a constant, which differs from the expected unload for either
+power-up value.
+
+The register models of the fault benches now take a power-up value, which
+the stuck-at bench sets on every chain register at time zero
+(``+power_up=0`` or ``+power_up=1``) and which holds until the register's
+first clock edge or reset. ``make stuck-faults`` runs every fault left X only
+again through the chain test alone, from 0 and from 1, each against a
+fault-free run from the same value. A fault is counted as detected only if
+both runs show a known difference. The two fault-free runs must differ in the
+first unloaded bits, and every bit that is known without a power-up value
+must be the same in both.
+
+The run took O1's 104 X-only faults (``STUCK_FAULT_ONLY`` with their numbers,
+seed 1, 1,200 drawn) on E4's netlist at commit 2273157, with 7 jobs. It took
+63 minutes on a machine shared with other runs:
+
+.. code-block:: text
+
+   power-up check: 5373 of the first 6256 unloaded bits differ between power-up 0 and 1, 5373 unknown without a power-up value, 0 known bits changed, 0 malformed lines
+   fault runs: 104 in 1258 s, 7 at a time
+   power-up runs: 208 in 2343 s, 7 at a time
+   stuck faults: 0 of 104 detected, 0.0 % (95 % interval 0.0 to 3.6 %), 104 X only, 0 missed, 0 broken runs
+   stopped clocks: 91 of the 104 X-only faults detected by the chain test from power-up 0 and 1, 13 left X only, 0 without both runs
+   with the credited faults: 91 of 104 detected, 87.5 % (95 % interval 79.8 to 92.5 %)
+
+Without a power-up value the models give O1's results. The fault-free chain
+and capture files equal O1's bit for bit, the 104 faults are X only again,
+line for line as in O1, and the enable fault bench's fault-free files equal
+those made with the models before the change. All 86 faults on clock paths were credited,
+and so were 5 of the 8 test-mode faults, each a stuck-at-0 on a register's
+SCE pin. Such a register shifts its D input into the chain, which is known
+once every register starts known.
+
+.. list-table:: The sample with the credited faults
+   :header-rows: 1
+
+   * - figure
+     - O1
+     - O1 with O2's credit
+   * - detected
+     - 812
+     - 903
+   * - fraction (95% interval)
+     - 67.7% (65.0 to 70.3%)
+     - 75.3% (72.7 to 77.6%)
+   * - X only
+     - 104
+     - 13
+   * - missed
+     - 284
+     - 284
+
+.. list-table:: Faults left X only
+   :header-rows: 1
+
+   * - fault
+     - site
+     - stuck-at
+     - from 0
+     - from 1
+     - cause (O1)
+   * - 234
+     - ``u_core.ring_a0.rdata[28]`` D
+     - 0
+     - missed
+     - missed
+     - memory shadow
+   * - 236
+     - ``u_core.ring_a0.rdata[60]`` SCE
+     - 0
+     - X only
+     - X only
+     - test-mode logic
+   * - 246
+     - ``u_core.ring_a1.rdata[26]`` D
+     - 0
+     - missed
+     - missed
+     - memory shadow
+   * - 248
+     - ``u_core.ring_a1.rdata[34]`` SCE
+     - 1
+     - missed
+     - missed
+     - memory shadow
+   * - 261
+     - ``u_core.ring_a2.rdata[44]`` D
+     - 1
+     - missed
+     - missed
+     - memory shadow
+   * - 272
+     - ``u_core.ring_b0.rdata[28]`` D
+     - 0
+     - missed
+     - missed
+     - memory shadow
+   * - 273
+     - ``u_core.ring_b0.rdata[29]`` D
+     - 1
+     - missed
+     - missed
+     - memory shadow
+   * - 291
+     - ``u_core.ring_b2.rdata[63]`` D
+     - 0
+     - missed
+     - missed
+     - memory shadow
+   * - 295
+     - ``u_core.ring_b3.rdata[1]`` D
+     - 0
+     - missed
+     - missed
+     - memory shadow
+   * - 301
+     - ``u_core.ring_b3.rdata[55]`` D
+     - 0
+     - missed
+     - missed
+     - memory shadow
+   * - 319
+     - ``u_core.state_b_hi.rdata[1]`` SCE
+     - 0
+     - X only
+     - X only
+     - test-mode logic
+   * - 326
+     - ``u_core.state_b_lo.rdata[5]`` D
+     - 1
+     - missed
+     - missed
+     - memory shadow
+   * - 830
+     - ``u_core.u_slice_a1.update_time_q[16]`` SCE
+     - 0
+     - missed
+     - detected
+     - test-mode logic
+
+The registers are named without their ``$_DFF_P_`` suffix. The SRAM read
+data registers' faults stay X only in their loads, because the memories'
+outputs are unknown in the fault benches. Fault 830 is the one case where the
+rule decides: from 0 its chain test unloads exactly the fault-free bits, and
+from 1 it differs, so it is not counted. The cause of the run from 0 was not
+traced.
+
+The check was seen to fail on a bench that does not set the power-up value
+(runs/checks.rst). The results are in build/checks/eco/final/stuck_faults
+with the make log, the measured times in stuck_fault_cost beside it, and
+the failing cases in stuck_faults_no_power_up and stuck_faults_missing_run.
+
+Cost of a larger run
+~~~~~~~~~~~~~~~~~~~~
+
+The figures below were taken at the same commit on the shared machine, with
+a load average of 9 to 30 on 15 cores, so they are high and vary by up to a
+third between runs of the same fault. The 300 and 600 load sets repeat the
+97 loads, and their rows are X-only faults, which run every load. Each row
+figure is the mean of 7 rows of group 0 run 7 at a time, from the start of a
+row to its last output.
+
+.. list-table:: Measured times
+   :header-rows: 1
+
+   * - run
+     - time
+   * - build of one group's bench, to a row that stops at its force
+     - 2.3 and 4.5 s
+   * - fault detected in the chain test, alone
+     - 45, 60 and 84 s
+   * - fault through all 97 loads, alone
+     - 60, 62 and 65 s
+   * - fault detected in the chain test, 7 at a time
+     - 68.0 s
+   * - fault through all 97 loads, 7 at a time
+     - 65.4 s
+   * - fault through all 300 loads, 7 at a time
+     - 86.7 s
+   * - fault through all 600 loads, 7 at a time
+     - 106.4 s
+   * - fault-free run with 97, 300 and 600 loads
+     - 58, 76 and 103 s
+
+A row costs about 59.5 s before its first load and 0.080 s for each load
+(the line through the three 7-at-a-time figures). The chain test's 1,568
+cycles, with every register shifting, are nearly all of it. The 97 loads add
+only 388 cycles.
+
+For an estimate of 1,200 faults at 7 jobs, O1's mix is kept: 297 rows end in
+the chain test, 515 at a load (load 14.3 on average), and 388 run every load.
+The 104 X-only faults add 208 rows of the chain test alone. The fault-free
+runs add 2 to 4 minutes.
+
+.. list-table:: Estimated wall time, 1,200 faults at 7 jobs
+   :header-rows: 1
+
+   * - loads
+     - row time, every load
+     - wall time
+   * - 97
+     - 67 s
+     - 3.5 h
+   * - 300
+     - 84 s
+     - 3.8 h
+   * - 600
+     - 108 s
+     - 4.1 h
+
+The estimate takes the 388 rows to run every load, although a larger set
+would detect some of them on the way, so it is high for the larger sets.
+The group builds (60 of 2 to 5 s) are under 1% of it, so larger fault groups
+would save almost nothing, and every force added to a build slows each cycle
+of every run made on it. The time goes into the chain test, and two changes
+would shorten it:
+
+- Compare the chain test's unload cycle by cycle and end the run at the
+  first known difference. A broken chain or a stopped segment shows within
+  one chain length, half of the test, so about 480 of the rows (297 plain and
+  182 power-up rows) would save about 28 s each, some 30 minutes at 7 jobs.
+- Leave the chain test out of the runs of faults outside the fan-in of the
+  chain registers' CLK, SCE, SCD and RESET_B pins and of the scan-out
+  multiplexers. Their chain test unloads the fault-free bits, and the direct
+  loads overwrite every chain register. A row would then cost a few seconds
+  plus its loads, which would remove about half of the estimate. This needs
+  a cone trace of the netlist that has been checked against simulated runs,
+  and was not tried.
+
+The power-up run from 1 is also needed only where the run from 0 detects the
+fault, which would have saved 13 of the 208 rows here.
+
+Unchecked and noted:
+
+- The 240 spare registers are outside the chains and get no power-up value.
+  No chain passes through them.
+- A fault is forced at 40 ns, after the reset. A stuck-at-1 on a clock net
+  ahead of a register's own pin therefore gives the registers behind it one
+  rising edge there, and each captures its scan input once before the clock
+  stops. The segment still unloads a constant from both power-up values. A
+  forced CLK pin of the register itself keeps the power-up value, since an
+  edge on the model's delayed_CLK alone is not counted.
+- ``make stuck-fault-causes`` still classifies the plain X-only list.

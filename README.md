@@ -28,8 +28,8 @@ handoff` reading back 105 of 105 items. The kit's whole DRC deck passed on its
 GDS (D7), and a rebuild in another fresh clone of the same commit gave the
 manifest's GDS file (V5). Release 3.0's statement and targets are in
 doc/releases.rst. The figures below come from W18 (commit 4c251dc) unless
-another run is named. The test program's runs J3, J4, K6 and O1 read W18's
-build at commits fa6613c to 587a5e2 (runs/test_program.rst).
+another run is named. The test program's runs J3, J4, K6, O1 and O2 read
+W18's build at commits fa6613c to 2273157 (runs/test_program.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -37,7 +37,7 @@ build at commits fa6613c to 587a5e2 (runs/test_program.rst).
 | function unchanged | equivalent to 3.0's netlist with `test_mode` low; `ID` 0x0F31 | EQUIVALENT; equivalent to the patched RTL; `ID` 0x0F31 after reset | W18 |
 | capture tests the gates | every enable fault outside the 12 SRAM read capture gates detected by the delivered loads, or proven untestable; 3.0 counted | 338 of 340 detected, the other 2 proven untestable (stuck-at-1 on gates whose registers hold their value while shut); 3.0: 0 of 364, and the check fails as it must | J3, J4 |
 | scan | eight chains within 10 flops; shift and capture simulated, with SDF at both corners | 783 to 784 registers; the 97 delivered loads shifted and captured, timed unload equal to the zero-delay unload at both corners | W18, K6 |
-| production patterns | a chain test and loads for a stated test time; a sampled stuck-at figure, stated as an estimate | a chain test and 64 random and 33 targeted loads, 78,691 cycles or 3.15 ms at 25 MHz; a sample of 1,200 stuck-at pin faults: 812 detected, 67.7% (95% interval 65.0 to 70.3%), an estimate; 104 X only, listed apart | K6, O1 |
+| production patterns | a chain test and loads for a stated test time; a sampled stuck-at figure, stated as an estimate | a chain test and 64 random and 33 targeted loads, 78,691 cycles or 3.15 ms at 25 MHz; a sample of 1,200 stuck-at pin faults: 812 detected, 67.7% (95% interval 65.0 to 70.3%), an estimate; of the 104 X only, 91 detected by the chain test from both power-up values, which gives 903, 75.3% (72.7 to 77.6%); 13 X only, listed apart | K6, O1, O2 |
 | core clock, setup | 8.333 ns at the slow corner, 0.5 ns kept | +0.810 ns (func and bist, slow corner, extracted) | W18 |
 | hold, every mode | at least +0.10 ns at both corners | +0.119 ns in func, bist, shift and capture at the fast corner | W18 |
 | power at the workload | at most 92.0 mW | 86.8 mW (80.3 mW of core with the ring SRAM correction) | W18 |
@@ -67,11 +67,13 @@ passing (W21 to W23).
 Open:
 - The 12 SRAM read capture gates stay covered by BIST alone, since their
   registers capture unknown data in test mode (24 enable faults).
-- The sampled stuck-at coverage of the delivered set is 67.7% (95% interval
-  65.0 to 70.3%, run O1). Of the 284 missed faults, 201 are random-resistant
-  (a load exists that the set lacks), 43 redundant, 24 reach only memory
-  inputs, 15 lie in test-mode logic and 1 in pad logic; 104 more are X only,
-  86 of them on stopped scan clocks (runs/test_program.rst).
+- The sampled stuck-at coverage of the delivered set is 75.3% (95% interval
+  72.7 to 77.6%, runs O1 and O2) with the 91 faults that the chain test
+  detects from both power-up values, and 67.7% without them. Of the 284
+  missed faults, 201 are random-resistant (a load exists that the set lacks),
+  43 redundant, 24 reach only memory inputs, 15 lie in test-mode logic and 1
+  in pad logic. 13 more stay X only, 10 of them behind the memories' unknown
+  outputs (runs/test_program.rst).
 - Capture power was not compared with 3.0, since sign-off's power check runs
   the functional workload only.
 - `make signoff RELEASE=3.0` after the Makefile changed (W24) gave `SIGNOFF
@@ -119,7 +121,7 @@ part of the repository.
 | `make handoff` | after `make signoff`: GDS, LEF, Liberty, netlists, SPEF, SDC, IR reports, pinout and BIST logs in build/handoff, read back against sign-off, with a manifest |
 | `make drc-full` | sign-off's DRC with the kit's extra rules on the final GDS (over an hour) |
 | `make metal-eco`, `make metal-eco-layers`, `make eco-equiv-base`, `make gate-faults`, `make gate-test-mutant` | release 3.1 on 3.0's routed database, its GDS layers against 3.0's, its netlist against 3.0's with `test_mode` low, the enable fault simulation under the delivered loads, and its mutant |
-| `make scan-loads`, `make scan-loads-targeted`, `make stuck-faults`, `make stuck-fault-causes` | the delivered scan loads (random and the committed targeted ones), the targeted loads made again from the routed netlist, the sampled stuck-at fault simulation (about an hour at 9 jobs), and the cause of each fault it leaves undetected |
+| `make scan-loads`, `make scan-loads-targeted`, `make stuck-faults`, `make stuck-fault-causes` | the delivered scan loads (random and the committed targeted ones), the targeted loads made again from the routed netlist, the sampled stuck-at fault simulation with the X-only faults again from both power-up values (2 to 4 hours at 7 to 9 jobs), and the cause of each fault it leaves undetected |
 | `make release-build`, `make release-hashes` | 1.0 and 1.1 rebuilt from their commit, and their DEF and GDS compared with runs/release_hashes.csv |
 | `make reset-network`, `make power-breakdown`, `make enable-duty` | the core reset's insertion delay and recovery, and power by group, on the final layout; clock gate duties and state writes in the workload on the RTL |
 | `make port-timing`, `make host-sim`, `make bist-sim`, `make scan-sim-timed` | the result port against its targets, the host's capture at the pads, BIST and scan on the routed netlist with SDF at both corners |
