@@ -1112,6 +1112,7 @@ def main():
     parser.add_argument("--loads", nargs="+", required=True, help="load files, in the order of the test")
     parser.add_argument("--sample", help="faults.txt of a netlist fault run: judge these alone")
     parser.add_argument("--compare", help="the netlist run's verdicts of the sample (stuck_faults.txt)")
+    parser.add_argument("--power-up", help="the netlist run's power-up runs of its X-only faults (power_up.txt)")
     parser.add_argument("--proofs", help="faults proven undetectable, with their class")
     parser.add_argument("--top", default="ocala_fpr")
     parser.add_argument("--jobs", type=int, default=8)
@@ -1182,22 +1183,34 @@ def main():
         if sorted(netlist) != list(range(len(faults))):
             print("FAULT MODEL FAIL: %s holds %d verdicts for %d faults" % (args.compare, len(netlist), len(faults)))
             return 1
+        # an X-only fault that both power-up runs detect counts as a clock credit
+        if args.power_up:
+            for line in open(args.power_up):
+                fields = line.split()
+                if len(fields) < 3 or fields[0] != "fault":
+                    print("FAULT MODEL FAIL: %s: unparsed line %r" % (args.power_up, line.strip()))
+                    return 1
+                if fields[-1] == "credited":
+                    netlist[int(fields[1])] = ("power-up", netlist[int(fields[1])][1])
         table = {}
         over = []
         for index, (fault, (verdict, how)) in enumerate(zip(faults, verdicts)):
             model_verdict = verdict
             if verdict == "X" and how.startswith("chain test at either"):
-                model_verdict = "X, clock"
+                model_verdict = "power-up"
             pair = (netlist[index][0], model_verdict)
             table[pair] = table.get(pair, 0) + 1
-            if pair[0] != "detected" and verdict == "detected":
+            if model_verdict == "detected" and pair[0] != "detected" or \
+                    model_verdict == "power-up" and pair[0] not in ("detected", "power-up") and args.power_up:
                 over.append((index, fault, netlist[index], (verdict, how)))
-            if pair[0] != pair[1].split(",")[0]:
+            if pair[0] != pair[1]:
                 print("differs: %d %s %s stuck-at-%d: netlist %s %s, model %s %s" % (
                     index, fault[0], fault[1], fault[2], netlist[index][0], netlist[index][1], verdict, how))
         print("netlist against model:")
         for pair in sorted(table):
             print("  %-9s %-9s %5d" % (pair[0], pair[1], table[pair]))
+        print("verdicts differ: %d of %d" % (sum(count for pair, count in table.items() if pair[0] != pair[1]),
+                                              len(faults)))
         if over:
             print("FAULT MODEL FAIL: the model detects %d faults that the netlist does not" % len(over))
             status = 1
