@@ -24,7 +24,8 @@ fault-model: scan-loads
 stuck-fault-compare:
 	test -s $(STUCK_FAULT_DIR)/stuck_faults.txt
 	$(fault-sim) --loads $(STUCK_FAULT_LOADS) --sample $(STUCK_FAULT_DIR)/faults.txt \
-	  --compare $(STUCK_FAULT_DIR)/stuck_faults.txt --out $(STUCK_FAULT_DIR)/model_verdicts.txt \
+	  --compare $(STUCK_FAULT_DIR)/stuck_faults.txt --power-up $(STUCK_FAULT_DIR)/power_up.txt \
+	  --out $(STUCK_FAULT_DIR)/model_verdicts.txt \
 	  > $(STUCK_FAULT_DIR)/compare.txt 2>&1; status=$$?; grep -v '^differs: ' $(STUCK_FAULT_DIR)/compare.txt; \
-	  echo "$$(grep -c '^differs: ' $(STUCK_FAULT_DIR)/compare.txt) verdicts differ, listed in $(STUCK_FAULT_DIR)/compare.txt"; \
+	  echo "differing verdicts listed in $(STUCK_FAULT_DIR)/compare.txt"; \
 	  test $$status -eq 0
