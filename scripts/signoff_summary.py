@@ -65,9 +65,13 @@ for check in checks:
     if check in pending and status != 0:
         lines.append(f"    pending: {pending[check]}")
 
+# A row for a check of another release is listed; any other row fails.
 for key in sorted(set(pending) - set(checks)):
-    lines.append(f"  {key}: pending row for no check")
-    failed += 1
+    if key in FIGURES:
+        lines.append(f"  {key}: pending row for a check that this release does not run")
+    else:
+        lines.append(f"  {key}: pending row for no check")
+        failed += 1
 
 result = "FAIL" if failed else "OPEN" if opened or "OPEN" in verdict else "PASS"
 lines += ["", f"signoff summary: {result}"]
