@@ -59,11 +59,45 @@ scan-loads-stuck: scan-loads-targeted
 	  --out $(SCAN_STUCK_LOADS) --proofs $(SCAN_STUCK_PROOFS)
 
 # shift and capture through every chain, and each load of the pattern set
+# The loads run in SCAN_SIM_SLICES slices side by side, each after the chain
+# test, since the whole set takes about 9 s a load. Their unloads are joined
+# into the zero-delay unload that the timed runs are compared with: a
+# capture's unload depends on its own load alone, and every slice's chain
+# test shifts the same data.
+SCAN_SIM_SLICES ?= 7
+SCAN_SLICE_DIR = $(CHECK_DIR)/scan/slices
+
 scan-sim: scan-loads
-	$(NETLIST_SIM) --top scan_tb +incdir+$(CHECK_DIR)/scan $(SCAN_LOAD_ARGS) $(SOURCE_DIR)/tests/scan/scan_tb.sv \
-	  $(LAYOUT_DIR)/ocala_fpr.v $(SIM_MODELS) > $(CHECK_DIR)/scan/scan_sim.log 2>&1; \
-	  status=$$?; grep -E '^(chain|capture|ERROR|SCAN)' $(CHECK_DIR)/scan/scan_sim.log; \
-	  grep -q '^SCAN PASS' $(CHECK_DIR)/scan/scan_sim.log && exit $$status; exit 1
+	rm -rf $(SCAN_SLICE_DIR)
+	mkdir -p $(SCAN_SLICE_DIR) $(SCAN_TIMED_DIR)
+	rm -f $(SCAN_TIMED_DIR)/unload_zero_delay.txt
+	grep -v '^//' $(SCAN_LOADS) | awk -v slices=$(SCAN_SIM_SLICES) -v dir=$(SCAN_SLICE_DIR) \
+	  '{ line[NR] = $$0 } END { loads = NR / 8; size = int((loads + slices - 1) / slices); \
+	     for (s = 0; s * size < loads; s++) { first = s * size; count = (loads - first < size) ? loads - first : size; \
+	       print s, first, count > (dir "/slices.txt"); \
+	       for (i = first * 8 + 1; i <= (first + count) * 8; i++) print line[i] > (dir "/loads_" s ".mem") } }'
+	while read -r slice first count; do \
+	  $(NETLIST_SIM) --top scan_tb +incdir+$(CHECK_DIR)/scan -G LOADS=$$count +loads=$(abspath $(SCAN_SLICE_DIR))/loads_$$slice.mem \
+	    +unload=$(SCAN_SLICE_DIR)/unload_$$slice.txt $(SOURCE_DIR)/tests/scan/scan_tb.sv $(LAYOUT_DIR)/ocala_fpr.v $(SIM_MODELS) \
+	    > $(SCAN_SLICE_DIR)/scan_sim_$$slice.log 2>&1 & \
+	done < $(SCAN_SLICE_DIR)/slices.txt; wait
+	status=0; \
+	while read -r slice first count; do \
+	  log=$(SCAN_SLICE_DIR)/scan_sim_$$slice.log; \
+	  if test $$slice -eq 0; then grep -E '^chain' $$log; fi; \
+	  grep -E '^(capture|ERROR)' $$log | grep -v '^capture [0-9]*: chain'; \
+	  grep -q '^SCAN PASS' $$log || { echo "slice $$slice, loads $$first to $$((first + count - 1)): no SCAN PASS in $$log"; status=1; }; \
+	done < $(SCAN_SLICE_DIR)/slices.txt; \
+	test $$status -eq 0 || { echo "SCAN FAIL"; exit 1; }; \
+	slices=$$(wc -l < $(SCAN_SLICE_DIR)/slices.txt); \
+	for slice in $$(seq 0 $$((slices - 1))); do cat $(SCAN_SLICE_DIR)/unload_$$slice.txt; done \
+	  | awk -v slices=$$slices '{ key = $$1 " " $$2; if (!(key in bits)) { order[++n] = key; bits[key] = $$3; first[key] = substr($$3, 1, 1); seen[key] = 1; next } \
+	      if (substr($$3, 1, 1) != first[key]) bad++; bits[key] = bits[key] substr($$3, 2); seen[key]++ } \
+	    END { for (i = 1; i <= n; i++) { if (seen[order[i]] != slices) bad++; print order[i], bits[order[i]] } exit bad > 0 }' \
+	  > $(SCAN_TIMED_DIR)/unload_zero_delay.txt \
+	  || { echo "SCAN FAIL: the slices' unloads do not join"; rm -f $(SCAN_TIMED_DIR)/unload_zero_delay.txt; exit 1; }; \
+	md5sum < $(SCAN_LOADS) > $(SCAN_TIMED_DIR)/unload_zero_delay.md5
+	echo "SCAN PASS: $(scan-load-count) loads in $$(wc -l < $(SCAN_SLICE_DIR)/slices.txt) slices, unload of $$(wc -l < $(SCAN_TIMED_DIR)/unload_zero_delay.txt) registers joined"
 
 # four states from reset: no output unknown, results from unwritten memories
 reset-sim:
@@ -192,12 +226,13 @@ scan-timed-lines = grep -E '^(chain|capture|ERROR|SCAN)' $(1)
 scan-sim-timed: scan-sim-zero-delay
 	$(MAKE) --no-print-directory -j 2 -o scan-sim-zero-delay $(addprefix scan-sim-timed-,$(BIST_CORNERS))
 
+# the unload of the sliced zero-delay run, which sign-off's scan-sim leaves,
+# made again unless it was made from this load set
 scan-sim-zero-delay: scan-loads
-	mkdir -p $(SCAN_TIMED_DIR)
-	$(SCAN_TIMED_SIM) -nospecify +unload=$(SCAN_TIMED_DIR)/unload_zero_delay.txt \
-	  > $(SCAN_TIMED_DIR)/scan_sim_zero_delay.log 2>&1; \
-	  status=$$?; $(call scan-timed-lines,$(SCAN_TIMED_DIR)/scan_sim_zero_delay.log); \
-	  grep -q '^SCAN PASS' $(SCAN_TIMED_DIR)/scan_sim_zero_delay.log && exit $$status; exit 1
+	md5sum < $(SCAN_LOADS) | cmp -s - $(SCAN_TIMED_DIR)/unload_zero_delay.md5 \
+	  || $(MAKE) --no-print-directory -o scan-loads scan-sim SCAN_TIMED_DIR=$(SCAN_TIMED_DIR)
+	test -s $(SCAN_TIMED_DIR)/unload_zero_delay.txt
+	md5sum < $(SCAN_LOADS) | cmp -s - $(SCAN_TIMED_DIR)/unload_zero_delay.md5
 
 # The loads are split into slices that run side by side, each after the
 # chain test, since one timed run takes about 3 minutes a load. A slice's
@@ -279,6 +314,6 @@ scan-sim-timed-fault: scan-loads
 	$(MAKE) --no-print-directory scan-sim-timed-slow_1p08V_125C SCAN_TIMED_DIR=$(SCAN_EDGE_FAULT_DIR) \
 	  SCAN_TIMED_BENCH=$(SCAN_EDGE_FAULT_DIR)/scan_tb.sv > $(SCAN_EDGE_FAULT_DIR)/run.log 2>&1; \
 	  status=$$?; grep -E '^(SCAN|scan timed|timing checks)' $(SCAN_EDGE_FAULT_DIR)/run.log; \
-	  grep -q '^SCAN PASS' $(SCAN_EDGE_FAULT_DIR)/scan_sim_zero_delay.log \
+	  test -s $(SCAN_EDGE_FAULT_DIR)/unload_zero_delay.txt \
 	  && grep -q '^scan timed slow_1p08V_125C: [1-9][0-9]* of [1-9][0-9]* unloaded bits differ' $(SCAN_EDGE_FAULT_DIR)/run.log \
 	  && test $$status -ne 0 && echo "SCAN EDGE FAULT CAUGHT" && exit 0; echo "SCAN EDGE FAULT MISSED"; exit 1
