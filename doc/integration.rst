@@ -276,21 +276,26 @@ disabled).
 Scan patterns
 -------------
 
-Release 3.1 (``ID`` 0x0F31) is tested with a chain test and then 97 loads,
+Release 3.1 (``ID`` 0x0F31) is tested with a chain test and then 779 loads,
 each followed by one capture. The chain test shifts 2 x 784 cycles of the
 sequence 0, 0, 1, 1, repeated, into every chain, k cycles later on chain k,
 and each chain's output, strobed at the end of a cycle, must repeat its
 input one cycle less than the chain's length later (783 cycles on chains 0
-to 3, 782 on chains 4 to 7). The loads are 64 random loads, which
-scripts/scan_loads.py draws with seed 1, then the 33 loads of
-tests/cases/scan_loads_targeted.mem, which set the enables of the clock gates
-that the random loads leave untested. ``make scan-loads`` writes the whole set
-to the scan folder of the checks, as one line for each load and chain, in
-which bit j (counted from the right) is the register at position j + 1 from
-the scan input. In shift cycle c (0 to 783) of a load, chain k takes the bit
-of position 784 - c, so the last bit shifted is position 1. A chain whose
-first register is in scan group 0 would take each bit one cycle later, and in
-3.0 and 3.1 every chain starts in group 3.
+to 3, 782 on chains 4 to 7). The loads are, in this order:
+
+- 64 random loads, which scripts/scan_loads.py draws with seed 1;
+- the 33 loads of tests/cases/scan_loads_targeted.mem, which set the enables
+  of the clock gates that the random loads leave untested;
+- the 682 loads of tests/cases/scan_loads_stuck.mem, made by
+  scripts/stuck_loads.py for the stuck-at faults that the first 97 leave.
+
+``make scan-loads`` writes the whole set to the scan folder of the checks, as
+one line for each load and chain, in which bit j (counted from the right) is
+the register at position j + 1 from the scan input. In shift cycle c (0 to
+783) of a load, chain k takes the bit of position 784 - c, so the last bit
+shifted is position 1. A chain whose first register is in scan group 0 would
+take each bit one cycle later, and in 3.0 and 3.1 every chain starts in
+group 3.
 
 .. list-table:: Test time at 25 MHz
    :header-rows: 1
@@ -301,43 +306,72 @@ first register is in scan group 0 would take each bit one cycle later, and in
    * - chain test
      - 1,568
      - 63 us
-   * - 97 loads, each 784 shift cycles and 3 capture cycles, unloaded during
+   * - 779 loads, each 784 shift cycles and 3 capture cycles, unloaded during
        the next shift
-     - 76,339
-     - 3.05 ms
+     - 613,073
+     - 24.52 ms
    * - last unload
      - 784
      - 31 us
    * - total
-     - 78,691
-     - 3.15 ms
+     - 615,425
+     - 24.62 ms
 
 The expected unload comes from the zero-delay scan simulation of the
-revision's routed netlist (``make scan-sim-zero-delay``), whose unload file
-gives every register's bit in every capture. That simulation shifts random
-data in its own chain test and captures it once before the first load, so
-its file holds 98 captures, of which the last 97 are the loads'. A bit shown there as unknown is
-masked, and every such bit belongs to the 640 SRAM read data registers of
-the mask table above. Those registers are unknown only where their capture
-gate was open in that load, since a shut gate keeps the loaded bit. The same
-simulation with SDF at both sign-off corners gives the same unload (run K6).
+revision's routed netlist (``make scan-sim``), whose unload file gives every
+register's bit in every capture. That simulation shifts random data in its
+own chain test and captures it once before the first load, so its file holds
+780 captures, of which the last 779 are the loads'. A bit shown there as
+unknown is masked, and every such bit belongs to the 640 SRAM read data
+registers of the mask table above. Those registers are unknown only where
+their capture gate was open in that load, since a shut gate keeps the loaded
+bit.
 
-With this set, 338 of the 340 enable faults of the clock gates outside the
-SRAM read capture gates are detected. The other two are stuck-at-1 faults on
-gates whose registers keep their value by their own logic while the gate is
-shut, which no load can detect (run J3). The 24 faults of the SRAM read
-capture gates are left to BIST. A sample of 1,200 stuck-at faults on the pins of the logic cells, drawn
-with seed 1, gives 812 detected by the chain test and the 97 loads, 67.7%
-(95% interval 65.0 to 70.3%), an estimate from the sample (run O1). 104 more
-show only as unknown, most of them on a stopped scan clock, since the
-registers behind a stopped clock keep their power-up value, which the
-simulation starts unknown. Such a fault is counted as detected by the chain
-test only if the chain test's unload differs from the expected unload both
-with every register started at 0 and with every register started at 1, each
-against the fault-free unload from the same start. This holds for 91 of the
-104, all 86 on clock paths among them, which gives 903 detected, 75.3% with
-a 95% interval of 72.7 to 77.6% (run O2). The other 13 stay unknown and are
-not counted. Ten of them lie behind the memories' unknown outputs.
+Coverage is counted over the stuck-at 0 and 1 faults on every connected pin
+of the 28,837 logic cells (209,670 faults). Spare, tie, pad and memory cells
+are left out. A fault is detected when the unload differs from the expected
+unload in a known bit. A fault that stops a clock leaves the registers behind
+it at their power-up value, and counts as detected only if the chain test's
+unload differs from the expected unload both with every register started at
+0 and with every register started at 1. Fault coverage is the detected
+faults over all faults. Test coverage is the detected faults over all faults
+but those proven untestable, which are the redundant faults and the faults
+blocked by the test-mode constraints. Memory-shadow, pad-logic, aborted and
+X-only faults stay in its denominator.
+
+.. list-table:: Stuck-at faults under the 779 loads (capture model, whole list, run O8)
+   :header-rows: 1
+
+   * - class
+     - faults
+   * - detected by the chain test or a capture
+     - 172,088
+   * - detected by the chain test at either power-up value
+     - 17,714
+   * - redundant (proven untestable)
+     - 6,843
+   * - blocked by the test-mode constraints (proven untestable)
+     - 1,839
+   * - memory shadow: shown only with known memory data, or reaching only
+       memory inputs
+     - 8,466
+   * - shift effect unknown: the model cannot decide the chain test's outcome
+     - 2,452
+   * - pad logic: reaching only output pads
+     - 171
+   * - aborted by the solver's time limit
+     - 97
+   * - fault coverage
+     - 189,802 of 209,670, 90.52%
+   * - test coverage
+     - 189,802 of 200,988, 94.43%
+
+The figures come from the capture model of scripts/fault_sim.py, which judges
+the chain test and the captures as the netlist fault simulation does but
+under-counts some shift effects (run O3). The test coverage misses the 95%
+target, chiefly because of the memory-shadow faults, which no load can show
+while the SRAMs are off in test mode. A sample of 1,200 faults drawn with seed
+2 was simulated on the netlist with the delivered set (run O9).
 
 The same loads can be applied to 3.0 (``ID`` 0x0F30), whose chain map is
 3.1's, with 3.0's own expected unload. They do not test 3.0's clock gates,

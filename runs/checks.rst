@@ -232,3 +232,32 @@ with the output of one power-up run removed, the steps after the runs gave
    STUCK FAULTS FAIL: 1 power-up runs did not finish, 1 X-only faults lack a run
 
 and the summary left fault 7 X only.
+
+The fault model of scripts/fault_sim.py failed on a chain map in which two
+neighbouring registers of chain 0 had changed places, before judging any
+fault (exit status 1)::
+
+   model: u_core.u_mbist.addr_q[7]$_DFFE_PN0P_: shifts 1557 bits wrong, 0 unknown
+   model: u_core.u_mbist.addr_q[0]$_DFFE_PN0P_: shifts 779 bits wrong, 0 unknown
+   model: u_core.u_mbist.bist_addr[5]$_DFF_PN0_: shifts 778 bits wrong, 0 unknown
+   FAULT MODEL FAIL: 3 registers or outputs do not shift in the fault-free chain test
+
+It failed on a proofs file that calls a fault redundant which the chain test
+detects (``clkbuf_0_u_core_u_gaphist__0001_`` A stuck-at-1, O1's fault 0)::
+
+   proof contradicted: clkbuf_0_u_core_u_gaphist__0001_ A stuck-at-1 shows a difference
+   FAULT MODEL FAIL: 1 faults proven untestable show a difference
+
+With the committed chain map and proofs it passes these checks (runs O3 and
+O8). ``make fault-model`` fails on the delivered set itself, since its test
+coverage of 94.43% is under the 95% target (run O8). The comparison with a
+netlist run failed on a copy of O1's verdicts in which fault 0 read missed::
+
+   differs: 0 clkbuf_0_u_core_u_gaphist__0001_ A stuck-at-1: netlist missed , model detected the chain test
+   FAULT MODEL FAIL: the model detects 1 faults that the netlist does not
+
+and on O1's verdicts set against the 779 loads instead of O1's 97, where it
+named 204 such faults. The sliced zero-delay scan simulation
+joined two slices of 4 loads into an unload equal to the unsliced run's, bit
+for bit; a slice whose chain-test capture differs from the others' fails the
+join, which was not tried on a bad input.

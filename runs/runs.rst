@@ -747,6 +747,34 @@ The runs of release 3.0 follow.
      - 2273157, E4
      - O1's 104 X-only faults again through the chain test, from power-up values 0 and 1
      - 91 detected from both and credited, 13 left X only; with O1: 903 of 1,200, 75.3% (95% interval 72.7 to 77.6%); 63 min at 7 jobs
+   * - O3
+     - 991a2e2, E4
+     - the capture model (scripts/fault_sim.py) on O1's 1,200 faults and 97 loads, against O1 and O2
+     - 1,187 verdicts equal; the model detects no fault that the netlist run misses; 8 under-counted shift effects, 5 netlist power-up credits off clock paths; 4 s
+   * - O4
+     - 02009ff (first form), E4
+     - the model on all 209,670 faults under the 97 loads
+     - 135,440 detected, 17,714 more at either power-up value, 56,516 left for new loads; 56 s at 8 jobs
+   * - O5
+     - 02009ff (first form), E4
+     - stuck-at loads, 24 merges a load
+     - stopped at 544 loads, under 10 faults a load
+   * - O6
+     - 02009ff (first form), E4
+     - stuck-at loads, 48 merges a load, direct observers first
+     - 745 loads (744 after compaction); test coverage 93.47% under the first model, 94.45% under the final one
+   * - O7
+     - 02009ff, E4
+     - ``make scan-loads-stuck``: the committed stuck-at loads and proofs
+     - 682 loads; 6,843 redundant, 1,839 test-mode, 8,466 memory shadow, 171 pad logic, 2,452 shift effect unknown, 97 aborted; 2,125 s at 12 jobs
+   * - O8
+     - 1625b86, E4
+     - ``make fault-model``: the 779 delivered loads on the whole list
+     - fault coverage 90.52%, test coverage 94.43% (189,802 of 200,988); under the 95% target, pending; 428 s at 12 jobs
+   * - W25
+     - ee868b3 in a fresh clone
+     - ``make signoff RELEASE=3.0`` at 4 threads, the timed scan simulation in slices
+     - SIGNOFF PASS ocala_fpr-v3_0, 31 passed, lock compared; own scripts pass; timed scan at both corners: 0 of 651,872 bits differ, no timing-check violation; 2 h 55 min on a shared machine
 
 Records of the runs that decided something: placement.rst (P1 to P6),
 route.rst (F1), signoff.rst (W1 to W20, the whole sign-off runs and the
@@ -759,5 +787,5 @@ layout_2_0.rst (L1 to L9, X3, X4), cts_estimate.rst (L10), metal_eco.rst
 (Q1), enable_duty.rst (A1, A2), repair_buffers.rst (U1 to U3),
 reset_tree.rst (N2, N3), layout_3_0.rst (L11 to L14, W15), ir_load.rst (I2,
 I3), power_3_0.rst (Q2), release_3_1.rst (E3, E4, K3 to K5, J1, J2, M5,
-B2, Z1, Z2, Z4, N4, D6, D7) and test_program.rst (W21 to W24, J3, J3a, J4,
-K6, O1, O2).
+B2, Z1, Z2, Z4, N4, D6, D7), test_program.rst (W21 to W24, J3, J3a, J4,
+K6, O1, O2) and stuck_patterns.rst (O3 to O9, W25, W26).
