@@ -655,6 +655,20 @@ class Judge:
                 return cycle
         return None
 
+    def held(self, register, level):
+        """The value that a register keeps when the fault holds its clock pin
+        at a level. The fault is applied after rst_n, with the clock low, so a
+        pin held high has taken one edge then and keeps its scan input of
+        that moment: the previous register's value after rst_n, or the low
+        scan input pad at the head of a chain."""
+        shift = self.shift
+        if level == 1:
+            chain, position = self.model.register_place[register]
+            if position == 1:
+                return 0, 1
+            register = shift.by_place[(chain, position - 1)]
+        return shift.before[register][0] & 1, shift.before[register][1] & 1
+
     def chain_test(self, site):
         """detected, unknown (X only), powered (detected at either power-up
         value), or None"""
@@ -663,16 +677,16 @@ class Judge:
         mask = shift.mask
 
         # clocks: stopped (held at a known level) or otherwise changed
-        stopped = set()
+        stopped = {}
         altered = set()
         if site.register_pin is not None and site.register_pin[1] == "CLK":
-            stopped.add(site.register_pin[0])
+            stopped[site.register_pin[0]] = site.stuck
         changed = {site.net: constant(site.stuck, 3)} if site.net is not None else {}
         faulty = propagate(model, self.clocks.values[0], 3, changed, site, self.clock_relevant)
         for net_index, value in faulty.items():
             for register in model.clock_registers[net_index]:
                 if value in ((3, 0), (0, 3)):
-                    stopped.add(register)
+                    stopped[register] = 1 if value == (3, 0) else 0
                 else:
                     altered.add(register)
 
@@ -739,8 +753,7 @@ class Judge:
                     register = shift.by_place[(chain, position)]
                     group = model.register_group[register]
                     if register in stopped:
-                        start = shift.before[register][0] & 1, shift.before[register][1] & 1
-                        nearest = ("held", start, group, position)
+                        nearest = ("held", self.held(register, stopped[register]), group, position)
                         break
                     if register in altered:
                         nearest = ("altered", group, position)
@@ -755,7 +768,7 @@ class Judge:
             slots.append((lowest(known | unknown), model.register_group[register]))
         for chain, (known, unknown, fixed) in outputs.items():
             slots.append((lowest(known | unknown), GROUPS))
-        for register in stopped | altered:
+        for register in set(stopped) | altered:
             slots.append((0, model.register_group[register]))
         first = min(slots)
 
@@ -763,7 +776,7 @@ class Judge:
         # ones and every register after them in their chains. A nearest
         # register whose inputs read none of them changes exactly as computed.
         leaving = set()
-        for register in set(entries) | stopped | altered:
+        for register in set(entries) | set(stopped) | altered:
             chain, position = model.register_place[register]
             for later in range(position, model.lengths[chain] + 1):
                 leaving.add(shift.by_place[(chain, later)])
@@ -933,9 +946,9 @@ class Judge:
         mask = capture.mask
         base = {site.net: constant(site.stuck, mask)} if site.net is not None else {}
         frozen = {}
-        for register in stopped:
-            start = self.shift.before[register]
-            frozen[register] = (mask if start[0] & 1 else 0, mask if start[1] & 1 else 0)
+        for register, level in stopped.items():
+            start = self.held(register, level)
+            frozen[register] = (mask if start[0] else 0, mask if start[1] else 0)
 
         # a reset held by the fault keeps its registers from loading
         held = {}
