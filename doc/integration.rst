@@ -371,7 +371,11 @@ the chain test and the captures as the netlist fault simulation does but
 under-counts some shift effects (run O3). The test coverage misses the 95%
 target, chiefly because of the memory-shadow faults, which no load can show
 while the SRAMs are off in test mode. A sample of 1,200 faults drawn with seed
-2 was simulated on the netlist with the delivered set (run O9).
+2 was run on the netlist with the delivered set, in a random order, and
+stopped for time after 546 faults: 499 were detected, 91.4% (95% interval
+88.7 to 93.5%), 49 of them stopped clocks detected from both power-up values
+(run O9). On those faults the model credits none that the
+netlist run misses.
 
 The same loads can be applied to 3.0 (``ID`` 0x0F30), whose chain map is
 3.1's, with 3.0's own expected unload. They do not test 3.0's clock gates,

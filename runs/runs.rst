@@ -750,7 +750,7 @@ The runs of release 3.0 follow.
    * - O3
      - 991a2e2, E4
      - the capture model (scripts/fault_sim.py) on O1's 1,200 faults and 97 loads, against O1 and O2
-     - 1,187 verdicts equal; the model detects no fault that the netlist run misses; 8 under-counted shift effects, 5 netlist power-up credits off clock paths; 4 s
+     - at 30d7d50: 1,193 verdicts equal; the model detects no fault that the netlist run misses; 2 clock-gate scan enables under-counted, 5 netlist power-up credits off clock paths; 4 s
    * - O4
      - 02009ff (first form), E4
      - the model on all 209,670 faults under the 97 loads
@@ -771,6 +771,18 @@ The runs of release 3.0 follow.
      - 1625b86, E4
      - ``make fault-model``: the 779 delivered loads on the whole list
      - fault coverage 90.52%, test coverage 94.43% (189,802 of 200,988); under the 95% target, pending; 428 s at 12 jobs
+   * - O9
+     - 1625b86, E4
+     - netlist sample of 1,200 faults drawn with seed 2, in shuffled order, under the chain test and the 779 loads
+     - stopped for time after 546 runs: 450 detected, 82.4% (95% interval 79.0 to 85.4%); with the 49 stopped clocks detected from both power-up values 499, 91.4% (88.7 to 93.5%); 12 X only, 30 missed; model against netlist: 539 of 546 equal, none credited wrongly after 30d7d50
+   * - O10
+     - 30d7d50, E4
+     - ``make fault-model`` with the clock pin held high modelled
+     - totals equal O8's: fault coverage 90.52%, test coverage 94.43%; 673 s at 8 jobs
+   * - W26
+     - f87559f in a fresh clone
+     - release of 3.1 with the lock compared, the 779 loads; the checks after the enable faults run by hand beside make's loop; ``make handoff``
+     - SIGNOFF PASS, 31 passed; own scripts pass but ``fault-model`` (94.43%, pending), summary OPEN; 338 of 364 enable faults; timed part (98 loads) equal at both corners; setup +0.810 ns, hold +0.119 ns, 86.815 mW; GDS 9f533d5dda74c173; hand-off 105 of 105
    * - W25
      - ee868b3 in a fresh clone
      - ``make signoff RELEASE=3.0`` at 4 threads, the timed scan simulation in slices
@@ -788,4 +800,4 @@ layout_2_0.rst (L1 to L9, X3, X4), cts_estimate.rst (L10), metal_eco.rst
 reset_tree.rst (N2, N3), layout_3_0.rst (L11 to L14, W15), ir_load.rst (I2,
 I3), power_3_0.rst (Q2), release_3_1.rst (E3, E4, K3 to K5, J1, J2, M5,
 B2, Z1, Z2, Z4, N4, D6, D7), test_program.rst (W21 to W24, J3, J3a, J4,
-K6, O1, O2) and stuck_patterns.rst (O3 to O9, W25, W26).
+K6, O1, O2) and stuck_patterns.rst (O3 to O10, W25, W26).
