@@ -25,7 +25,7 @@ package ocala_model_pkg;
   localparam logic [6:0] ADDR_REJECT_LIMIT = 7'h09;
   localparam logic [6:0] ADDR_HIST = 7'h10;
 
-  localparam logic [15:0] ID_VALUE = 16'h0F30;
+  localparam logic [15:0] ID_VALUE = 16'h0F40;
   localparam int WINDOW_MIN_RESET = 'h0020;
   localparam int WINDOW_MAX_RESET = 'h0400;
   localparam int WINDOW_STEP_RESET = 'h0008;

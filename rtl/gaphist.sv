@@ -24,7 +24,7 @@ module gaphist (
   logic [WIDTH-1:0] snapshot_q [16];
   logic [WIDTH-1:0] selected;
 
-  assign test_en = scan_en | test_mode;
+  assign test_en = scan_en;
   assign snapshot_load = hist_shot_end & ~hist_hold;
 
   // bin counters

@@ -56,7 +56,7 @@ module ocala_core #(
   );
 
   assign res_clk = res_fwd_clk;
-  assign gate_test = scan_en | test_mode;
+  assign gate_test = scan_en;
 
   // receiver
   logic [15:0] word_even;

@@ -46,7 +46,7 @@ module regs (
   localparam logic [6:0] ADDR_BIST_FAIL    = 7'h08;
   localparam logic [6:0] ADDR_REJECT_LIMIT = 7'h09;
   // base identifier, set by the base layers
-  localparam logic [11:0] BASE_ID          = 12'h0F3;
+  localparam logic [11:0] BASE_ID          = 12'h0F4;
 
   logic        req_sync;
   logic        req_seen_q;

@@ -38,7 +38,7 @@ module rx_fifo (
   logic              overflow_sync;
   logic              overflow_seen_q;
 
-  assign test_en = scan_en | test_mode;
+  assign test_en = scan_en;
 
   // write side on the sen_clk falling edge
   // nothing is written before armed_q, because the first falling edge after reset has no low byte

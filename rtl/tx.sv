@@ -35,7 +35,7 @@ module tx (
   logic [31:0]       head_word;
   logic              second_beat_q;
 
-  assign test_en = scan_en | test_mode;
+  assign test_en = scan_en;
 
   // the pointers cross without synchronisers, and each side reads a copy of the other's pointer
   // because clk_res comes from a divider register and a simulation without delays may show

@@ -37,7 +37,7 @@ module bist_tb;
   localparam logic [6:0] ADDR_CONTROL = 7'h01;
   localparam logic [6:0] ADDR_STATUS = 7'h02;
   localparam logic [6:0] ADDR_BIST_FAIL = 7'h08;
-  localparam logic [15:0] DESIGN_ID = 16'h0F30;
+  localparam logic [15:0] DESIGN_ID = 16'h0F40;
   localparam logic [15:0] BIST_START = 16'h0002;
   localparam int BIST_DONE = 4;
   localparam int BIST_FAILED = 5;

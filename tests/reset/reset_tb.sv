@@ -39,7 +39,7 @@ module reset_tb;
   );
 
   localparam int PAIRS = 512;
-  localparam logic [15:0] DESIGN_ID = 16'h0F30;
+  localparam logic [15:0] DESIGN_ID = 16'h0F40;
 
   int errors = 0;
   bit watching = 0;
