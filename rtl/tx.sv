@@ -13,17 +13,17 @@ module tx (
   output logic        res_valid
 );
 
-  localparam int DEPTH = 32;
-  localparam logic [4:0] LAST = 5'(DEPTH - 1);
+  localparam int DEPTH = 64;
+  localparam logic [5:0] LAST = 6'(DEPTH - 1);
 
   logic              test_en;
-  logic [4:0]        wr_index_q;
+  logic [5:0]        wr_index_q;
   logic              wr_lap_q;
-  logic [4:0]        rd_index_q;
+  logic [5:0]        rd_index_q;
   logic              rd_lap_q;
-  logic [4:0]        rd_index_seen_q;
+  logic [5:0]        rd_index_seen_q;
   logic              rd_lap_seen_q;
-  logic [4:0]        wr_index_seen_q;
+  logic [5:0]        wr_index_seen_q;
   logic              wr_lap_seen_q;
   logic              full;
   logic              empty;
@@ -48,7 +48,7 @@ module tx (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rd_index_seen_q <= 5'd0;
+      rd_index_seen_q <= 6'd0;
       rd_lap_seen_q <= 1'b0;
     end else begin
       rd_index_seen_q <= rd_index_q;
@@ -58,14 +58,14 @@ module tx (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      wr_index_q <= 5'd0;
+      wr_index_q <= 6'd0;
       wr_lap_q <= 1'b0;
     end else if (write) begin
       if (wr_index_q == LAST) begin
-        wr_index_q <= 5'd0;
+        wr_index_q <= 6'd0;
         wr_lap_q <= ~wr_lap_q;
       end else begin
-        wr_index_q <= wr_index_q + 5'd1;
+        wr_index_q <= wr_index_q + 6'd1;
       end
     end
   end
@@ -99,13 +99,13 @@ module tx (
   always_comb begin
     head_word = 32'd0;
     for (int k = 0; k < DEPTH; k++) begin
-      head_word = head_word | (entry[k] & {32{rd_index_q == 5'(k)}});
+      head_word = head_word | (entry[k] & {32{rd_index_q == 6'(k)}});
     end
   end
 
   always_ff @(posedge res_clk_g or negedge res_rst_n) begin
     if (!res_rst_n) begin
-      wr_index_seen_q <= 5'd0;
+      wr_index_seen_q <= 6'd0;
       wr_lap_seen_q <= 1'b0;
     end else begin
       wr_index_seen_q <= wr_index_q;
@@ -115,7 +115,7 @@ module tx (
 
   always_ff @(posedge res_clk_g or negedge res_rst_n) begin
     if (!res_rst_n) begin
-      rd_index_q <= 5'd0;
+      rd_index_q <= 6'd0;
       rd_lap_q <= 1'b0;
       second_beat_q <= 1'b0;
       res_d_q <= 16'd0;
@@ -125,10 +125,10 @@ module tx (
       res_valid_q <= 1'b1;
       second_beat_q <= 1'b0;
       if (rd_index_q == LAST) begin
-        rd_index_q <= 5'd0;
+        rd_index_q <= 6'd0;
         rd_lap_q <= ~rd_lap_q;
       end else begin
-        rd_index_q <= rd_index_q + 5'd1;
+        rd_index_q <= rd_index_q + 6'd1;
       end
     end else if (!empty) begin
       res_d_q <= head_word[31:16];
