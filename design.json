@@ -2,6 +2,7 @@
   "top": "ocala_fpr",
   "files": [
     "rtl/sync_cell.sv",
+    "rtl/sync_half_cycle.sv",
     "rtl/clock_mux.sv",
     "rtl/clock_gate.sv",
     "rtl/clk_rst.sv",

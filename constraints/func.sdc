@@ -50,9 +50,11 @@ set_input_delay -clock sen_clk -clock_fall -max 4.0 -add_delay $sensor_lanes
 set_input_delay -clock sen_clk -clock_fall -min 0.8 -add_delay $sensor_lanes
 
 # sensor crossings
-# the receive FIFO crosses between sen_clk and clk_core through Gray pointers and two-stage
-# synchronisers, and rx_hold resets the sensor side. Every such path is kept within one core
-# period, and hold is dropped, since it means nothing between unrelated clocks.
+# the receive FIFO crosses between sen_clk and clk_core through Gray pointers, and rx_hold
+# resets the sensor side. The write pointer has two synchroniser stages in clk_core, and the
+# read pointer one stage on the rising sen_clk edge, read on the falling one. Every such path is
+# kept within one core period, so a Gray pointer is never sampled across two steps, and hold is
+# dropped, since it means nothing between unrelated clocks.
 set_max_delay 8.333 -ignore_clock_latency -from [get_clocks sen_clk] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks sen_clk] -to [get_clocks clk_core]
 set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks sen_clk]

@@ -87,6 +87,7 @@ module ocala_core #(
   );
 
   rx_fifo u_rx_fifo (
+    .sen_rise_clk (sen_rise_clk),
     .sen_fall_clk (sen_fall_clk),
     .sen_rst_n    (sen_rst_n),
     .word_even    (word_even),

@@ -1,4 +1,5 @@
 module rx_fifo (
+  input  logic        sen_rise_clk,
   input  logic        sen_fall_clk,
   input  logic        sen_rst_n,
   input  logic [15:0] word_even,
@@ -23,7 +24,7 @@ module rx_fifo (
   logic [3:0]        wr_bin_q;
   logic [3:0]        wr_bin_next;
   logic [3:0]        wr_gray_q;
-  logic [3:0]        rd_gray_sync;
+  logic [3:0]        rd_gray_seen;
   logic              full;
   logic              write;
   logic              overflow_toggle_q;
@@ -50,11 +51,15 @@ module rx_fifo (
     end
   end
 
-  for (genvar i = 0; i < 4; i++) begin : g_rd_gray_sync
-    sync_cell u_sync (.clk(sen_fall_clk), .rst_n(sen_rst_n), .d(rd_gray_q[i]), .q(rd_gray_sync[i]));
+  // read pointer seen by the write side
+  // It is sampled on the rising edge that takes a pair's low byte and read on the falling edge
+  // that writes the pair, so that the first pair after a stopped sen_clk sees the pointer of
+  // now. A two-stage copy on the falling edge would still hold the pointer of before the stop.
+  for (genvar i = 0; i < 4; i++) begin : g_rd_gray_seen
+    sync_half_cycle u_sample (.clk(sen_rise_clk), .rst_n(sen_rst_n), .d(rd_gray_q[i]), .q(rd_gray_seen[i]));
   end
 
-  assign full = (wr_gray_q == {~rd_gray_sync[3:2], rd_gray_sync[1:0]});
+  assign full = (wr_gray_q == {~rd_gray_seen[3:2], rd_gray_seen[1:0]});
   assign write = armed_q & ~full;
   assign wr_bin_next = wr_bin_q + 4'd1;
 
