@@ -46,6 +46,7 @@ module issue (
   logic        open_q;
   logic        start_q;
   logic        long_seen_q;
+  logic        odd_dropped_q;
   logic [8:0]  pair_index_q;
   logic [4:0]  closing_row_q;
   logic [31:0] row_map_q;
@@ -127,12 +128,24 @@ module issue (
     end
   end
 
+  // an odd pixel that rx_clear drops cuts the shot too, also the last one, after which
+  // open_q is already low
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      odd_dropped_q <= 1'b0;
+    end else if (start) begin
+      odd_dropped_q <= 1'b0;
+    end else if (odd_valid_q && rx_clear) begin
+      odd_dropped_q <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       evt_short_shot <= 1'b0;
       evt_long_shot <= 1'b0;
     end else begin
-      evt_short_shot <= start && open_q;
+      evt_short_shot <= start && (open_q || odd_dropped_q);
       evt_long_shot <= take && !pair_start && !open_q && !long_seen_q;
     end
   end
