@@ -53,8 +53,7 @@ module rx_fifo (
 
   // read pointer seen by the write side
   // It is sampled on the rising edge that takes a pair's low byte and read on the falling edge
-  // that writes the pair, so that the first pair after a stopped sen_clk sees the pointer of
-  // now. A two-stage copy on the falling edge would still hold the pointer of before the stop.
+  // that writes the pair, so that a pair after a stopped sen_clk sees the pointer of that moment.
   for (genvar i = 0; i < 4; i++) begin : g_rd_gray_seen
     sync_half_cycle u_sample (.clk(sen_rise_clk), .rst_n(sen_rst_n), .d(rd_gray_q[i]), .q(rd_gray_seen[i]));
   end
