@@ -45,11 +45,13 @@ handoff-timer-run = $(handoff-check-run) OPENROAD_EXE=$(shell command -v $(HANDO
 
 .PHONY: handoff handoff-release handoff-views handoff-reports handoff-check
 
-# 3.1 and 3.0 are handed off here, earlier releases in the work tree of their
-# commit. 3.1's views come from the ECO's layout and patched sources.
+# 4.0 is handed off here, earlier releases in the work tree of their commit.
 handoff:
-ifneq ($(filter 3.0 3.1,$(RELEASE)),)
+ifeq ($(RELEASE),4.0)
 	$(MAKE) --no-print-directory handoff-release
+else ifneq ($(filter 3.0 3.1,$(RELEASE)),)
+	$(MAKE) --no-print-directory release-tree-3.1
+	$(MAKE) -C $(RELEASE_3_1_TREE) --no-print-directory handoff RELEASE=$(RELEASE) HANDOFF_RUN=$(HANDOFF_RUN)
 else ifeq ($(RELEASE),2.0)
 	$(MAKE) --no-print-directory release-tree-2.0
 	$(MAKE) -C $(RELEASE_2_0_TREE) --no-print-directory handoff RELEASE=2.0 HANDOFF_RUN=$(HANDOFF_RUN)

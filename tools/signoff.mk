@@ -4,16 +4,11 @@ LAYOUT_DIR = $(BUILD)/$(SIGNOFF_STAGE)
 CHECK_DIR = $(BUILD)/checks/$(SIGNOFF_STAGE)
 SIGNOFF_OUT ?= $(BUILD)/signoff/run_$(SIGNOFF_STAGE)
 LAYOUT_TARGET = $(if $(filter final,$(SIGNOFF_STAGE)),gds,place)
-OWN_CHECKS = scan-sim reset-sim hold-buffers floorplan-check spare-distance
-# 3.1 also compares its GDS layers and netlist with 3.0's, simulates the
-# enable faults, and grades the pattern set on the whole stuck-at list
-ifeq ($(RELEASE),3.1)
-OWN_CHECKS += metal-eco-layers eco-equiv-base gate-faults fault-model
-endif
-# checks that read sign-off's results: the result port at the pads and the
-# timed scan simulation its parasitics, the IR drop its activity, parasitics
-# and memory views
-LATE_CHECKS = port-timing host-sim scan-sim-timed ir-drop
+OWN_CHECKS = scan-sim reset-sim hold-buffers floorplan-check spare-distance gate-faults fault-model repair-bench
+# checks that read sign-off's results: the result port at the pads, the
+# sensor lanes at the ends of the duty cycle and the timed scan simulation its
+# parasitics, the IR drop its activity, parasitics and memory views
+LATE_CHECKS = port-timing host-sim scan-sim-timed ir-drop sensor-timing
 
 # The layout is read as it stands and never remade here, since its make
 # rules would run the flow again.
@@ -132,10 +127,9 @@ drc-full:
 	signoff run $(DRC_FULL_DIR)/$(notdir $(SIGNOFF_CONFIG)) -D stage=$(SIGNOFF_STAGE) --only drc --out $(DRC_FULL_OUT)
 
 # from sources to a verdict
-# 3.1 and 3.0 are signed off here. 3.1 is built as the ECO on 3.0's final
-# layout and frozen against it. RELEASE=2.0, 1.1 or 1.0 signs off that release
-# in the work tree of its commit, with that commit's own targets and checks.
-# The frozen outline of 3.0 is read from 1.0's rebuilt final DEF.
+# 4.0 is signed off here. RELEASE=3.1, 3.0, 2.0, 1.1 or 1.0 signs off that
+# release in the work tree of its commit, with that commit's own targets and
+# checks. The frozen outline of 4.0 is read from 1.0's rebuilt final DEF.
 # 2.0's work tree builds 1.0 first with RELEASE=1.0, since its own sign-off
 # would otherwise build 1.0 with RELEASE=2.0 from this make's command line,
 # which the commit of 1.1 does not know.
@@ -143,8 +137,12 @@ drc-full:
 .PHONY: signoff-release signoff-layout
 
 signoff:
-ifneq ($(filter 3.0 3.1,$(RELEASE)),)
+ifeq ($(RELEASE),4.0)
 	$(MAKE) --no-print-directory signoff-release
+else ifneq ($(filter 3.0 3.1,$(RELEASE)),)
+	$(MAKE) --no-print-directory release-tree-3.1
+	$(MAKE) -C $(RELEASE_3_1_TREE) --no-print-directory signoff RELEASE=$(RELEASE) THREADS=$(THREADS) \
+	  SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"
 else ifeq ($(RELEASE),2.0)
 	$(MAKE) --no-print-directory release-tree-2.0
 	$(MAKE) -C $(RELEASE_2_0_TREE) --no-print-directory release-build RELEASE=1.0 THREADS=$(THREADS)
@@ -160,13 +158,8 @@ endif
 # check keeps going after another fails, so that the summary has them all.
 signoff-layout:
 	$(MAKE) --no-print-directory synth
-ifeq ($(RELEASE),3.1)
-	$(MAKE) --no-print-directory place gds
-	$(MAKE) --no-print-directory eco-synth eco-gds
-else
 	$(MAKE) --no-print-directory place $(LAYOUT_TARGET)
 	test -f $(RELEASE_TREE)/build/final/ocala_fpr.def || $(MAKE) --no-print-directory release-build
-endif
 
 signoff-release: signoff-layout
 	rm -rf $(CHECK_DIR)

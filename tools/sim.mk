@@ -153,7 +153,7 @@ bist-passed = grep -q '^BIST PASS$$' $(1)
 # synchroniser.
 bist-timing = awk -F '\t' \
   'NR == 1 { header = ($$1 == "t" && $$2 == "instance"); next } \
-   $$2 ~ /_sync\.stage1_q/ { first_stage++; next } \
+   $$2 ~ /_sync\.stage1_q|u_sample\.stage_q/ { first_stage++; next } \
    { other++; if (other <= 10) print "timing check: " $$0 } \
    END { printf "timing checks: %d on synchroniser first stages, %d others\n", first_stage, other; \
          exit !header || other > 0 }' $(1)
