@@ -17,11 +17,34 @@ if {[info exists ::env(LAYOUT_DEF)]} {
 
 set block [ord::get_db_block]
 set failures 0
+set opened 0
 
+# items of this check on the pending list, as floorplan-check/ITEM
+set open_items [dict create]
+set pending_path $project/signoff/pending
+if {[file readable $pending_path]} {
+  set channel [open $pending_path]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^floorplan-check/(\S+)\s+(.*)$} $line -> item reason]} {
+      dict set open_items $item $reason
+    }
+  }
+  close $channel
+}
+
+# A listed item that fails is open, and one that passes fails, so that the
+# list is kept up to date.
 proc report {name ok detail} {
-  upvar #0 failures failures
-  if {$ok} {
+  upvar #0 failures failures opened opened open_items open_items
+  set listed [dict exists $open_items $name]
+  if {$ok && !$listed} {
     puts "pass  $name: $detail"
+  } elseif {$ok} {
+    puts "FAIL  $name: $detail, but the pending list holds it as open"
+    incr failures
+  } elseif {$listed} {
+    puts "OPEN  $name: $detail, pending: [dict get $open_items $name]"
+    incr opened
   } else {
     puts "FAIL  $name: $detail"
     incr failures
@@ -515,4 +538,8 @@ if {$failures > 0} {
   puts "floorplan check: $failures failed"
   exit 1
 }
-puts "floorplan check: passed"
+if {$opened > 0} {
+  puts "floorplan check: passed but $opened open on the pending list"
+} else {
+  puts "floorplan check: passed"
+}

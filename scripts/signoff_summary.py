@@ -16,6 +16,8 @@ FIGURES = {
     "gate-faults": r"^(fault-free|fault runs|gate faults|GATE FAULTS|broken run)",
     "scan-sim-timed": r"^(sdf |timing checks|scan timed|capture: \d+ registers|SCAN (PASS|FAIL)|ERROR|no layout)",
     "fault-model": r"^(fault coverage|test coverage|FAULT MODEL|proof contradicted)",
+    "repair-bench": r"^(INFO .*(lost|largest)|rows_meet:|rx_restart:|cut_last:)",
+    "sensor-timing": r"^SENSOR (PASS|FAIL)",
 }
 
 
@@ -49,7 +51,10 @@ lines.append("own checks")
 for check in checks:
     status = int((folder / f"{check}.status").read_text())
     log = (folder / f"{check}.log").read_text(errors="replace").splitlines()
-    if status == 0:
+    if status == 0 and any(line.startswith("OPEN  ") for line in log):
+        state = "open, items on the pending list"
+        opened += 1
+    elif status == 0:
         state = "pass"
         if check in pending:
             state = "FAIL (pending row with nothing failing)"
@@ -61,12 +66,14 @@ for check in checks:
         state = "FAIL"
         failed += 1
     lines.append(f"  {check}: {state}")
-    lines += [f"    {line}" for line in log if re.search(FIGURES[check], line)]
+    lines += [f"    {line}" for line in log if re.search(FIGURES[check], line) or line.startswith("OPEN  ")]
     if check in pending and status != 0:
         lines.append(f"    pending: {pending[check]}")
 
 # A row for a check of another release is listed; any other row fails.
 for key in sorted(set(pending) - set(checks)):
+    if key.split("/")[0] in checks and "/" in key:
+        continue
     if key in FIGURES:
         lines.append(f"  {key}: pending row for a check that this release does not run")
     else:
