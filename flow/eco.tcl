@@ -36,13 +36,17 @@ proc cell_masters {} {
   }
   return $masters
 }
-set board_nets [get_nets -of_objects [get_pins */pad]]
-set_dont_touch $board_nets
-set masters_before [cell_masters]
-repair_design -slew_margin 15 -cap_margin 15
-unset_dont_touch $board_nets
-set resized [expr {[cell_masters] ne $masters_before}]
-puts "eco: slew and load repair [expr {$resized ? "changed cells" : "changed nothing"}]"
+proc repair_slew_and_load {} {
+  set board_nets [get_nets -of_objects [get_pins */pad]]
+  set_dont_touch $board_nets
+  set masters_before [cell_masters]
+  repair_design -slew_margin 15 -cap_margin 15
+  unset_dont_touch $board_nets
+  set changed [expr {[cell_masters] ne $masters_before}]
+  puts "eco: slew and load repair [expr {$changed ? "changed cells" : "changed nothing"}]"
+  return $changed
+}
+set resized [repair_slew_and_load]
 # hold to the specification's 0.10 ns in every mode, with 20 ps for sign-off's
 # own extraction, since the functional margin of the clock-tree stage is lost
 # to the SRAM data pins once the wires are extracted
@@ -63,6 +67,22 @@ if {$hold < $hold_target} {
 if {$shift_hold < $hold_target} {
   shift_view_enter
   repair_timing -hold -hold_margin $hold_target
+  shift_view_leave
+}
+
+# slew and load again after the hold buffers
+# A hold buffer for an SRAM pin inside a slice channel is legalized outside
+# the channel's fence, on the far side of the macro. One such buffer drove
+# ring_a3's BIST data pins over 730 um at 1.3 ns, so the repair runs again,
+# and hold after it, until it changes nothing.
+for {set round 1} {$round <= 3 && [repair_slew_and_load]} {incr round} {
+  if {[sta::worst_slack -min] < $hold_target} {
+    repair_timing -hold -hold_margin $hold_target
+  }
+  shift_view_enter
+  if {[sta::worst_slack -min] < $hold_target} {
+    repair_timing -hold -hold_margin $hold_target
+  }
   shift_view_leave
 }
 detailed_placement
