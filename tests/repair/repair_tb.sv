@@ -25,6 +25,8 @@ module repair_tb;
   localparam int CUT_STEPS = 8;
   localparam int RUN_SHOT = 4096;
   localparam int RESTART_SHOT = 4106;
+  localparam int BACKLOG_RUN = 12;
+  localparam int GAP_SHOT = 16;
 
   logic clk = 0;
   logic rst_n = 1;
@@ -453,6 +455,42 @@ module repair_tb;
     received.delete();
   endfunction
 
+  // gap bins
+  // Column c below 16 misses the c shots before GAP_SHOT and lands in bin c. Columns 16 to 18
+  // add three more to bin 12, so that bins 12 and 13 hold different counts.
+  function automatic int gap_bin(int column);
+    if (column < HIST_BINS)
+      return column;
+    if (column < HIST_BINS + 3)
+      return 12;
+    return 0;
+  endfunction
+
+  function automatic void push_gap_shot(int shot);
+    logic [15:0] words [COLUMNS];
+    for (int column = 0; column < COLUMNS; column++) begin
+      bit hit;
+      hit = shot >= GAP_SHOT || shot < GAP_SHOT - gap_bin(column);
+      words[column] = hit ? scene_word(column) : 16'h4000;
+    end
+    words[0][15] = 1'b1;
+    shot_first.push_back(pairs_pushed);
+    for (int k = 0; k < COLUMNS / 2; k++)
+      push_pair(words[2 * k], words[2 * k + 1]);
+  endfunction
+
+  task automatic check_histogram(string name);
+    string counts;
+    counts = "";
+    spi_write(ADDR_CONTROL, 16'h0004);
+    for (int b = 0; b < HIST_BINS; b++) begin
+      check_register(ADDR_HIST + 7'(b), $sformatf("%s HIST_%0d", name, b));
+      counts = {counts, $sformatf(" %0d", model.hist_snapshot[b])};
+    end
+    spi_write(ADDR_CONTROL, 16'h0000);
+    $display("INFO %s: gap histogram of shot %0d, bins 0 to 15:%s", name, model.shot - 1, counts);
+  endtask
+
   // rows that meet
   task automatic finish_case(string name, realtime from);
     drain_results();
@@ -504,6 +542,25 @@ module repair_tb;
       void'(push_shot((row + 1) * COLUMNS / 2));
     void'(push_shot());
     finish_case("rows_meet C", from);
+
+    // D: one-row shots up to GAP_SHOT, numbered 3103 and closing row 0, and one more that
+    // takes the histogram snapshot
+    chip_reset();
+    #1000.0;
+    spi_write(ADDR_SHOT_COUNT, 16'(3103 - GAP_SHOT));
+    #1000.0;
+    from = $realtime;
+    push_filler(4);
+    push_gap_shot(0);
+
+    // Row 0's map bit is set when column 31 is written back, some cycles after it issues, so
+    // the next shot waits for it. Pixels that read row 0 before then would lose their survivor.
+    wait_link_idle();
+    #500.0;
+    for (int shot = 1; shot <= GAP_SHOT + 1; shot++)
+      push_gap_shot(shot);
+    finish_case("rows_meet D", from);
+    check_histogram("rows_meet D");
   endtask
 
   // receive restart
@@ -596,6 +653,34 @@ module repair_tb;
     check_results(name, restart_at);
   endtask
 
+  // receive backlog
+  // Every marker after a one-pair shot is held, so the run fills the receive FIFO. Its twelfth
+  // pair arrives with seven pairs waiting, one short of a drop, and a longer run can drop a
+  // pair at some phases of sen_clk. Each further filler pair moves the read position at that
+  // moment on by one, so the four steps meet every position modulo 4.
+  task automatic backlog_step(int filler);
+    string name;
+    realtime from;
+
+    name = $sformatf("rx_restart %0d one-pair shots after %0d filler pairs", BACKLOG_RUN, filler);
+    chip_reset();
+    sensor_stretch = 0;
+    #1000.0;
+    spi_write(ADDR_SHOT_COUNT, 16'(RUN_SHOT + 31 - BACKLOG_RUN));
+    #1000.0;
+
+    from = $realtime;
+    push_filler(filler);
+    for (int k = 0; k < BACKLOG_RUN; k++)
+      void'(push_shot(1));
+
+    // row 0 once the FIFO has drained
+    wait_link_idle();
+    #1000.0;
+    void'(push_shot(COLUMNS / 2));
+    finish_case(name, from);
+  endtask
+
   task automatic test_rx_restart();
     int runs [3];
     realtime stops [3];
@@ -604,6 +689,8 @@ module repair_tb;
     foreach (stops[s])
       foreach (runs[r])
         restart_step(runs[r], stops[s]);
+    for (int filler = 4; filler < 8; filler++)
+      backlog_step(filler);
   endtask
 
   // shot cut at its last pixel
