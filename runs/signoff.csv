@@ -94,3 +94,22 @@ ocala_fpr-v3_1,setup_slack_ns,0.810229
 ocala_fpr-v3_1,synth_cells,20306
 ocala_fpr-v3_1,timed_endpoints,58634
 ocala_fpr-v3_1,wire_length_um,2.66335e+06
+ocala_fpr-v4_0,bench_cycles,42049
+ocala_fpr-v4_0,bench_latency_cycles,22
+ocala_fpr-v4_0,bench_power_from_ns,10675
+ocala_fpr-v4_0,bench_power_to_ns,348703
+ocala_fpr-v4_0,bench_shot_cycles,1024
+ocala_fpr-v4_0,bench_stress_shot_cycles,1024
+ocala_fpr-v4_0,cell_area_um2,738526
+ocala_fpr-v4_0,core_area_um2,4.51909e+06
+ocala_fpr-v4_0,die_area_um2,8.09645e+06
+ocala_fpr-v4_0,excepted_endpoints,4844
+ocala_fpr-v4_0,exceptions,18
+ocala_fpr-v4_0,hold_slack_ns,0.107678
+ocala_fpr-v4_0,max_delays_ns,28.333
+ocala_fpr-v4_0,period_ns,8.333
+ocala_fpr-v4_0,power_mw,86.9329
+ocala_fpr-v4_0,setup_slack_ns,1.41516
+ocala_fpr-v4_0,synth_cells,22494
+ocala_fpr-v4_0,timed_endpoints,66966
+ocala_fpr-v4_0,wire_length_um,2.61369e+06
