@@ -32,7 +32,8 @@ named testbench run (``+test=NAME``) or flow step.
        32 places, and the port has no back-pressure.
      - serious
      - A 48-entry result FIFO at first. Replaced by the descending row order
-       of S4, which removes the wrap, and a 32-entry FIFO.
+       of S4, which removes the wrap, and a 64-entry FIFO for closing rows
+       that still meet.
      - ``workload`` (33 back-to-back shots, no result lost)
    * - R3
      - Pairs arrive 2.4 cycles apart and an even pixel issues only on even
@@ -189,11 +190,14 @@ RTL.
        usual offset, behind row 31's queue, and a host that takes each row at
        a fixed offset reads row 31's beats.
      - moderate
-     - Shot s closes row 31 - (s mod 32). Two closing rows are then at least
-       31 row times apart, so no row queues behind another, and the result
-       FIFO holds 32.
-     - ``workload`` (column 0 latency of every row), ``stress`` (60 MHz, no
-       result lost)
+     - Shot s closes row 31 - (s mod 32). Whole shots numbered in sequence
+       then keep two closing rows at least 31 row times apart, so no row
+       queues behind another. A short shot or a ``SHOT_COUNT`` write can still
+       bring two closing rows together (rows 1 and 0: 64 results in 0.65 us),
+       so the result FIFO holds 64 results, two rows. The later row queues
+       and leaves late by up to 280 core cycles, and no result is lost.
+     - ``workload`` (column 0 latency of every row), ``stress``; repair bench
+       ``rows_meet`` (rows 1 and 0, 31 and 0, and 3 to 0, no result lost)
    * - S5
      - The plan defines the window centre for three valid estimates and for
        none. Row 0 and column 0 never have more than two. At a depth edge

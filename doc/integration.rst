@@ -10,7 +10,8 @@ pad positions is in the Ocala-FPR pinout. Figures name the run that made them
 (runs/runs.rst). Release 1.0 is signed off on the layout of run F6 (sign-off run
 W10), release 1.1 on the ECO layout E2 (W11), release 2.0 on the layout of
 run L9 (W13, and W14 with the lock compared), release 3.0 on the layout of
-run L14 (W17) and release 3.1 on its metal-only change E4.
+run L14 (W17), release 3.1 on its metal-only change E4, and release 4.0 is
+laid out as run L16 (W27).
 
 Supplies and pads
 -----------------
@@ -54,7 +55,7 @@ Clocks
      - 120 MHz (8.333 ns)
      - core clock; the only clock that must run for the core to work
    * - ``sen_clk``
-     - 50 MHz nominal, 60 MHz at most, both edges used
+     - 50 MHz at most, duty cycle 40% to 60%, both edges used
      - asynchronous to ``clk``; sent by the sensor with its data
    * - ``spi_sclk``
      - 25 MHz at most, SPI mode 0
@@ -135,7 +136,8 @@ Reset
 ``rst_n`` is asynchronous and active low. Hold it low for at least 100 ns.
 No clock needs to run while it is low, and its release is synchronised inside
 the chip, so ``clk`` should run for at least four cycles after the release
-before the first SPI frame ends. While ``rst_n`` is low, ``res_valid`` and
+before the first SPI frame ends. ``spi_cs_n`` is high when ``rst_n`` rises, so
+a frame that a reset cuts has no effect. While ``rst_n`` is low, ``res_valid`` and
 ``spi_miso`` are low and every input is ignored. A reset clears every register
 and the row map, so every pixel starts without an estimate. The SRAM contents
 stay but are never read before they are written.
@@ -157,7 +159,7 @@ core cycles after its last edge.
 
 After reset:
 
-1. Read ``ID`` (0x00) and expect 0x0F02.
+1. Read ``ID`` (0x00) and expect 0x0F40.
 2. Write the window registers if the defaults do not suit the scene:
    ``WINDOW_MIN`` (0x03, default 32 bins), ``WINDOW_MAX`` (0x04, default 1,024
    bins) and ``WINDOW_STEP`` (0x05, default 8 bins a shot of mean gap).
@@ -166,8 +168,8 @@ After reset:
    change. 0 keeps every hit.
 4. Write ``SHOT_COUNT`` (0x07) with the number of the next shot that the
    host will send. Shot ``s`` returns row ``31 - (s mod 32)``.
-5. Start the sensor. The first shot marker starts pixel 0 of shot
-   ``SHOT_COUNT``.
+5. Start the sensor. The first shot marker, in the third ``sen_clk`` cycle or
+   later, starts pixel 0 of shot ``SHOT_COUNT``.
 
 A window or ``REJECT_LIMIT`` write during a shot takes effect from the next
 shot. A ``SHOT_COUNT`` write numbers the next shot to start, or the starting
@@ -185,8 +187,13 @@ a pixel with ``res_valid`` high: range (bits 13:0) with ``row_start`` and
 cycles, 1.07 us, against 10.24 us between shots at the full sensor rate. The
 first result beat of column 0 leaves at most 28 core cycles after the last
 input beat of that pixel (22 measured at the ports, run B3). The result FIFO
-holds 32 results, and the port has no back-pressure. ``tx_overflow`` is set if
-a result is lost, which does not happen with a sensor clock of up to 60 MHz.
+holds 64 results, two rows, and the port has no back-pressure. A row queues
+behind the one before it only when a short shot or a ``SHOT_COUNT`` write has
+brought their shots' closing rows close, and then leaves up to 280 core cycles
+after its pixels (the specification, Results). No result is lost that way
+with short shots and a single ``SHOT_COUNT`` write. ``tx_overflow`` is set if
+a result is lost, which only several ``SHOT_COUNT`` writes within a few shots
+can cause.
 
 Scan test
 ---------
@@ -203,17 +210,17 @@ held high while the scan clocks run and moved only while they are stopped.
      - scan in
      - scan out
      - registers
-   * - 0 to 3
-     - ``sen_d0[0]`` to ``sen_d0[3]``
-     - ``res_d[0]`` to ``res_d[3]``
-     - 784 each
-   * - 4 to 7
-     - ``sen_d0[4]`` to ``sen_d0[7]``
-     - ``res_d[4]`` to ``res_d[7]``
-     - 783 each
+   * - 0 to 4
+     - ``sen_d0[0]`` to ``sen_d0[4]``
+     - ``res_d[0]`` to ``res_d[4]``
+     - 912 each
+   * - 5 to 7
+     - ``sen_d0[5]`` to ``sen_d0[7]``
+     - ``res_d[5]`` to ``res_d[7]``
+     - 911 each
 
-The chain lengths are those of releases 3.0 and 3.1 (runs W17 and E4). In
-1.0 to 2.0 they were 782 and 781. ``scan_en`` high
+The chain lengths are those of release 4.0 (run L16). In 3.0 and 3.1 they
+were 784 and 783, and in 1.0 to 2.0 782 and 781. ``scan_en`` high
 shifts and low captures. The four scan clocks run at 25 MHz and rise at 0,
 10, 20 and 30 ns of the 40 ns tester cycle. The tester drives every input 2 to
 6 ns after ``scan_clk0`` rises at its pad and strobes every output in the
@@ -230,7 +237,8 @@ layout's delays, so patterns made with that timing must not be used. A chain cro
 so one shift cycle moves every chain by exactly one register. Shift through all
 eight chains and capture are simulated on the routed netlist, without delays
 and, for 3.1, with SDF at the slow and fast corners, whose unload equals the
-zero-delay unload bit for bit (runs K3 and K4).
+zero-delay unload bit for bit (runs K3 and K4, and W27 for a stated part of
+4.0's loads).
 
 The read data capture registers of the twelve SRAM wrappers take the
 memories' outputs directly. In test mode every memory enable is held low, so
@@ -249,7 +257,7 @@ K2). No other captured bit is undefined.
    * - ``u_core.ring_a0`` to ``ring_a3``, ``rdata[63:0]``
      - 1
      - 256
-     - 4, 5, 7
+     - 4 to 7
    * - ``u_core.ring_b0`` to ``ring_b3``, ``rdata[63:0]``
      - 1
      - 256
@@ -257,7 +265,7 @@ K2). No other captured bit is undefined.
    * - ``u_core.state_a_lo`` and ``state_a_hi``, ``rdata[31:0]``
      - 0
      - 64
-     - 6, 7
+     - 5, 7
    * - ``u_core.state_b_lo`` and ``state_b_hi``, ``rdata[31:0]``
      - 0
      - 64
@@ -276,26 +284,25 @@ disabled).
 Scan patterns
 -------------
 
-Release 3.1 (``ID`` 0x0F31) is tested with a chain test and then 779 loads,
-each followed by one capture. The chain test shifts 2 x 784 cycles of the
+Release 4.0 (``ID`` 0x0F40) is tested with a chain test and then 874 loads,
+each followed by one capture. The chain test shifts 2 x 912 cycles of the
 sequence 0, 0, 1, 1, repeated, into every chain, k cycles later on chain k,
 and each chain's output, strobed at the end of a cycle, must repeat its
-input one cycle less than the chain's length later (783 cycles on chains 0
-to 3, 782 on chains 4 to 7). The loads are, in this order:
+input one cycle less than the chain's length later (911 cycles on chains 0
+to 4, 910 on chains 5 to 7). The loads are, in this order:
 
 - 64 random loads, which scripts/scan_loads.py draws with seed 1;
-- the 33 loads of tests/cases/scan_loads_targeted.mem, which set the enables
+- the 39 loads of tests/cases/scan_loads_targeted.mem, which set the enables
   of the clock gates that the random loads leave untested;
-- the 682 loads of tests/cases/scan_loads_stuck.mem, made by
-  scripts/stuck_loads.py for the stuck-at faults that the first 97 leave.
+- the 771 loads of tests/cases/scan_loads_stuck.mem, made by
+  scripts/stuck_loads.py for the stuck-at faults that the first 103 leave.
 
 ``make scan-loads`` writes the whole set to the scan folder of the checks, as
 one line for each load and chain, in which bit j (counted from the right) is
 the register at position j + 1 from the scan input. In shift cycle c (0 to
-783) of a load, chain k takes the bit of position 784 - c, so the last bit
+911) of a load, chain k takes the bit of position 912 - c, so the last bit
 shifted is position 1. A chain whose first register is in scan group 0 would
-take each bit one cycle later, and in 3.0 and 3.1 every chain starts in
-group 3.
+take each bit one cycle later, and in 4.0 every chain starts in group 3.
 
 .. list-table:: Test time at 25 MHz
    :header-rows: 1
@@ -304,82 +311,81 @@ group 3.
      - tester cycles
      - time
    * - chain test
-     - 1,568
-     - 63 us
-   * - 779 loads, each 784 shift cycles and 3 capture cycles, unloaded during
+     - 1,824
+     - 73 us
+   * - 874 loads, each 912 shift cycles and 3 capture cycles, unloaded during
        the next shift
-     - 613,073
-     - 24.52 ms
+     - 799,710
+     - 31.99 ms
    * - last unload
-     - 784
-     - 31 us
+     - 912
+     - 36 us
    * - total
-     - 615,425
-     - 24.62 ms
+     - 802,446
+     - 32.10 ms
 
 The expected unload comes from the zero-delay scan simulation of the
 revision's routed netlist (``make scan-sim``), whose unload file gives every
 register's bit in every capture. That simulation shifts random data in its
 own chain test and captures it once before the first load, so its file holds
-780 captures, of which the last 779 are the loads'. A bit shown there as
+875 captures, of which the last 874 are the loads'. A bit shown there as
 unknown is masked, and every such bit belongs to the 640 SRAM read data
 registers of the mask table above. Those registers are unknown only where
 their capture gate was open in that load, since a shut gate keeps the loaded
 bit.
 
 Coverage is counted over the stuck-at 0 and 1 faults on every connected pin
-of the 28,837 logic cells (209,670 faults). Spare, tie, pad and memory cells
-are left out. A fault is detected when the unload differs from the expected
-unload in a known bit. A fault that stops a clock leaves the registers behind
-it at their power-up value, and counts as detected only if the chain test's
-unload differs from the expected unload both with every register started at
-0 and with every register started at 1. Fault coverage is the detected
-faults over all faults. Test coverage is the detected faults over all faults
-but those proven untestable, which are the redundant faults and the faults
-blocked by the test-mode constraints. Memory-shadow, pad-logic, aborted and
-X-only faults stay in its denominator.
+of the logic cells (229,936 faults). Spare, tie, pad and memory cells are left
+out. A fault is detected when the unload differs from the expected unload in a
+known bit. A fault that stops a clock leaves the registers behind it at their
+power-up value, and counts as detected only if the chain test's unload
+differs from the expected unload both with every register started at 0 and
+with every register started at 1. Fault coverage is the detected faults over
+all faults. Test coverage is the detected faults over all faults but those
+proven untestable, which are the redundant faults and the faults blocked by
+the test-mode constraints. Memory-shadow, pad-logic, aborted and X-only faults
+stay in its denominator.
 
-.. list-table:: Stuck-at faults under the 779 loads (capture model, whole list, run O8)
+.. list-table:: Stuck-at faults under the 874 loads (capture model, whole list, run W27)
    :header-rows: 1
 
    * - class
      - faults
    * - detected by the chain test or a capture
-     - 172,088
+     - 189,303
    * - detected by the chain test at either power-up value
-     - 17,714
+     - 19,216
    * - redundant (proven untestable)
-     - 6,843
+     - 7,853
    * - blocked by the test-mode constraints (proven untestable)
-     - 1,839
+     - 1,924
    * - memory shadow: shown only with known memory data, or reaching only
        memory inputs
-     - 8,466
+     - 8,712
    * - shift effect unknown: the model cannot decide the chain test's outcome
-     - 2,452
+     - 2,703
    * - pad logic: reaching only output pads
-     - 171
+     - 223
    * - aborted by the solver's time limit
-     - 97
+     - 2
    * - fault coverage
-     - 189,802 of 209,670, 90.52%
+     - 208,519 of 229,936, 90.69%
    * - test coverage
-     - 189,802 of 200,988, 94.43%
+     - 208,519 of 220,159, 94.71%
 
 The figures come from the capture model of scripts/fault_sim.py, which judges
 the chain test and the captures as the netlist fault simulation does but
 under-counts some shift effects (run O3). The test coverage misses the 95%
 target, chiefly because of the memory-shadow faults, which no load can show
-while the SRAMs are off in test mode. A sample of 1,200 faults drawn with seed
-2 was run on the netlist with the delivered set, in a random order, and
-stopped for time after 546 faults: 499 were detected, 91.4% (95% interval
-88.7 to 93.5%), 49 of them stopped clocks detected from both power-up values
-(run O9). On those faults the model credits none that the
-netlist run misses.
+while the SRAMs are off in test mode. On release 3.1's netlist a sample of
+1,200 faults drawn with seed 2 was run with its own pattern set and stopped
+for time after 546 faults, on which the model credited none that the netlist
+run missed (run O9). No netlist sample was run on 4.0.
 
-The same loads can be applied to 3.0 (``ID`` 0x0F30), whose chain map is
-3.1's, with 3.0's own expected unload. They do not test 3.0's clock gates,
-which are all open in capture there (run J4).
+Releases 3.0 and 3.1 have chains of 783 and 784 registers and a pattern set
+of their own, made at 30b34ff (779 loads, test coverage 94.43% in the model,
+run O8). Patterns are chosen by the ``ID`` read over SPI before test mode is
+entered.
 
 Memory BIST
 -----------
@@ -391,7 +397,8 @@ BIST runs March C- on all twelve SRAMs at once, in functional mode with
    reset for the run, and sensor words are dropped.
 2. Poll ``STATUS`` (0x02) until bit 4 (``bist_done``) is 1. The engine's
    sequence takes 5,195 core cycles (43.3 us). Polled over SPI at 25 MHz,
-   ``bist_done`` was seen 5,092 to 5,266 core cycles after the start write
+   the first read of ``STATUS`` that returned ``bist_done`` had fetched it
+   within 5,266 core cycles of the last ``spi_sclk`` edge of the start write
    (run G1).
 3. Read ``BIST_FAIL`` (0x08). Bits 0 to 11 are the fail bits of ring_a0 to
    ring_a3, ring_b0 to ring_b3, state_a_lo, state_a_hi, state_b_lo and
@@ -551,6 +558,38 @@ share with the ``res_clk`` pad (runs H1 and H2). The eight paths from ``sen_d0[k
 to the first register of each scan chain read optimistic in the models. They
 carry nothing while ``scan_en`` is low.
 
+Release 4.0
+-----------
+
+Release 4.0 fits the same package and board as 1.0 to 3.1, with the same die,
+pads, pad positions, pin order and result port clocking. ``ID`` reads 0x0F40.
+For the module designer it differs from 3.1 in what the sensor and the host
+see:
+
+- ``sen_clk`` runs at 50 MHz at most with a duty cycle of 40% to 60%, which
+  the sensor lanes are timed at (run W27). The core does not keep up at
+  60 MHz.
+- ``sen_clk`` may stop after any pair. A pair that arrives after a stop is
+  dropped only if the receive FIFO is full.
+- The result FIFO holds two rows, so a row that closes right after another
+  after a short shot or a ``SHOT_COUNT`` write queues and leaves up to 280
+  core cycles after its pixels, with no result lost (Results).
+- A shot whose last pixel a receiver reset or a BIST run drops sets
+  ``short_shot``, so the host writes ``SHOT_COUNT`` again after it as after any
+  flagged shot.
+
+The result port at the pads keeps 3.0's clocking. With sign-off's parasitics
+(``make port-timing``, run W27) its setup slack over 7.5 ns is +2.80 ns and its
+hold slack over 2.0 ns +1.22 ns at the slow corner, +3.94 ns and +1.52 ns at
+the fast corner, and +2.39 ns and +0.80 ns at the ends of the 45% to 55% duty
+cycle of ``clk``. The core draws 80.4 mW at the functional peak with the ring
+SRAM correction (W27).
+
+For the test engineer the chains are new, with 911 and 912 registers, and so
+are the chain map, the mask positions and the pattern set (Scan test and Scan
+patterns, above). Every clock gate takes ``scan_en`` alone as its test
+enable, as in 3.1.
+
 Release 3.0
 -----------
 
@@ -666,9 +705,11 @@ Known limits
 
 - No kit pad is rated for the 8 pF board load. The output pads' delays are
   read from the upper part of their tables.
-- The result port has no back-pressure. The 32-entry result FIFO loses no
-  result up to a sensor clock of 60 MHz with every pixel hitting (the bench's
-  stress run).
+- The result port has no back-pressure. The 64-entry result FIFO loses no
+  result at a sensor clock of 50 MHz with every pixel hitting, also when short
+  shots or a single ``SHOT_COUNT`` write bring closing rows together. A row
+  that queues behind another leaves up to 280 core cycles after its pixels, so
+  a host that takes each row at a fixed offset must wait for its beats.
 - In releases 1.0 and 1.1 the hold margin at the fast corner is +0.041 to
   +0.043 ns in shift and capture, set by the skew inside scan group 2 between
   core root 2 and the result clock tree (run T2). Release 2.0 has +0.118 ns.

@@ -32,7 +32,7 @@ Every signal port has a kit pad: ``sg13g2_IOPadIn`` for inputs and
      - in
      - west
      - (sen_clk)
-     - forwarded sensor clock, 50 MHz nominal, 60 MHz at most
+     - forwarded sensor clock, 50 MHz at most, duty cycle 40% to 60%
    * - sen_d0[7:0]
      - in
      - west
@@ -82,17 +82,18 @@ Every signal port has a kit pad: ``sg13g2_IOPadIn`` for inputs and
      - in
      - south
      - static
-     - 1 selects the scan clocks and holds the SRAMs idle
+     - 1 selects the scan clocks and holds the SRAMs idle; tied low in
+       functional use
    * - scan_en
      - in
      - south
      - scan clocks
-     - 1 shifts the chains
+     - 1 shifts the chains; held low in functional use
    * - scan_clk0 .. scan_clk3
      - in
      - south
      - (scan clocks)
-     - scan clocks of groups 0 to 3
+     - scan clocks of groups 0 to 3; held low in functional use
 
 The core has six VDD and six VSS pads (two of each on the north and south
 edges, one on the west and east), and the pad ring four IOVDD and four IOVSS
@@ -202,7 +203,7 @@ an address that is not listed returns 0; a write to it is ignored.
    * - 0x00
      - ID
      - R
-     - 0x0F20
+     - 0x0F40
      - design identifier: bits 15 to 4 the base identifier, bits 3 to 0 the
        metal revision (see below)
    * - 0x01
@@ -289,10 +290,18 @@ counts up from 0 without a change to the base layers.
      - 0x0F20
      - 0x0F2
      - 0
-   * - 2.0, first metal revision
-     - 0x0F21
-     - 0x0F2
+   * - 3.0
+     - 0x0F30
+     - 0x0F3
+     - 0
+   * - 3.1
+     - 0x0F31
+     - 0x0F3
      - 1
+   * - 4.0
+     - 0x0F40
+     - 0x0F4
+     - 0
 
 Requests that meet
 ------------------
@@ -326,7 +335,8 @@ Requests that meet
    * - results queued when a BIST run starts
      - sent normally
    * - rx_reset set while a pair is half issued
-     - the odd pixel of the pair is dropped; issued pixels complete
+     - the odd pixel of the pair is dropped and the shot is short, also when
+       that pixel is its last; issued pixels complete
    * - marker before the 512th pair
      - short shot: a new shot starts, ``short_shot`` is set
    * - pair after the 512th without a marker

@@ -1,15 +1,17 @@
 Ocala-FPR release notes
 =======================
 
-Ocala-FPR has had five releases. Release 1.0 is the first base layer set,
+Ocala-FPR has had six releases. Release 1.0 is the first base layer set,
 release 1.1 a metal and via change of it that moves the result data a quarter
 period after ``res_clk``, release 2.0 a new base layer set for the same
 package and board, with spare-cell islands and a metal revision field,
 release 3.0 a new base layer set of the same function that lowers the power
-with clock gating and a built core reset tree, and release 3.1 a metal and via
-change of 3.0 that lets scan capture test the clock gates' enables. Every
-release is signed off by a whole ``make signoff`` under the release bars from
-a fresh copy of its release commit, and its records follow that commit. Each
+with clock gating and a built core reset tree, release 3.1 a metal and via
+change of 3.0 that lets scan capture test the clock gates' enables, and
+release 4.0 a new base layer set that mends three faults of 3.1 at its ports.
+Every release up to 3.1 is signed off by a whole ``make signoff`` under the
+release bars from a fresh copy of its release commit, and its records follow
+that commit. Release 4.0 is not signed off (Release 4.0, below). Each
 figure below names the run that made it (runs/runs.rst).
 
 .. list-table:: Releases
@@ -20,6 +22,11 @@ figure below names the run that made it (runs/runs.rst).
      - records
      - layout
      - release run
+   * - 4.0
+     - 1720af5 (W27)
+     - the commits after 1720af5
+     - L16
+     - W27
    * - 3.1
      - 4c251dc (W18)
      - the commits after 4c251dc
@@ -46,6 +53,32 @@ figure below names the run that made it (runs/runs.rst).
      - F6
      - W10
 
+Release 4.0
+-----------
+
+Release 4.0 is a new base layer set in the die, core, pads and pin order of
+release 1.0 (the Ocala-FPR specification, Release 4.0). Its RTL carries 3.1's
+clock gate test enable and mends three faults that 3.1 shows at its ports:
+closing rows that meet after a short shot or a ``SHOT_COUNT`` write lost
+results from the 32-entry result FIFO, a stopped ``sen_clk`` after a receive
+overflow left the FIFO looking full, and a shot cut at its last pixel was not
+flagged short. The result FIFO holds 64 results, the write side of the
+receive FIFO samples the read pointer on the rising ``sen_clk`` edge before
+each write, and issue flags an odd pixel dropped by a reset or BIST. The
+repair bench fails on 3.1's RTL and passes on 4.0's (runs R4 and R5). ``ID``
+reads 0x0F40. The layout is L16, built from synthesis, and the sensor lanes
+are timed at 50 MHz with 40% to 60% duty (runs/release_4_0.rst).
+
+Release 4.0 is not signed off. W27, a whole ``make signoff
+SIGNOFF_FLAGS=--record`` from a fresh clone of 1720af5 with the lock
+compared, gave ``SIGNOFF OPEN ocala_fpr-v4_0 (not signed off): 27 passed;
+open: bench, coverage, mutants, gatesim``. The locked bench's ``edges`` run
+requires results to be lost where rows 1 and 0 meet, which is the fault that
+4.0 mends, so it fails on 4.0's RTL and netlists, and the coverage and mutant
+checks cannot run. Its placed utilization is 55.03%, over the 54% that the
+floorplan check allows in 1.0's outline, and its stuck-at test coverage is
+under the 95% target. The README gives its targets against W27.
+
 Release 3.1
 -----------
 
@@ -61,8 +94,168 @@ layers, ports, pins, pin order and outline to 3.0's final layout, and ``make
 metal-eco-layers`` finds only Metal2 to Metal5 and Via1 to Via4 changed. W18
 signed it off at 4c251dc with ``SIGNOFF PASS ocala_fpr-v3_1: 31 passed``
 (lock and record included) and the own scripts passing, and ``make handoff``
-read back 105 of 105 items. The README gives its targets against W18, and
-runs/release_3_1.rst has its runs.
+read back 105 of 105 items, and runs/release_3_1.rst has its runs. W26
+signed it off again from a fresh clone of f87559f with its delivered pattern
+set of 779 loads: ``SIGNOFF PASS ocala_fpr-v3_1: 31 passed``, every own
+script passing but the stuck-at test coverage, which stood as a pending row
+(runs/stuck_patterns.rst). Its targets below are W26's. Since 4.0, ``make
+signoff RELEASE=3.1`` builds and signs it off in a work tree of 30b34ff.
+runs/layout_routed_3_1.png is its routed layout.
+
+.. list-table:: Targets of release 3.1, run W26
+   :header-rows: 1
+
+   * - target
+     - specification
+     - measured
+     - run
+   * - metal only
+     - GDS differs from 3.0's in Metal1 to Metal5 and Via1 to Via4 alone, fill
+       included
+     - base layers, ports, pins, pin order and outline equal 3.0's final
+       layout; only Metal2 to Metal5 and Via1 to Via4 differ
+     - W26
+   * - function unchanged
+     - equivalent to 3.0's netlist with ``test_mode`` low; ``ID`` 0x0F31
+     - EQUIVALENT; equivalent to the patched RTL; ``ID`` 0x0F31 after reset
+     - W26
+   * - capture tests the gates
+     - every enable fault outside the 12 SRAM read capture gates detected by
+       the delivered loads, or proven untestable; 3.0 counted
+     - 338 of 340 detected, the other 2 proven untestable (stuck-at-1 on gates
+       whose registers hold their value while shut), under the 779 loads; 3.0:
+       0 of 364, and the check fails as it must
+     - W26, J4
+   * - scan
+     - eight chains within 10 flops; shift and capture simulated, with SDF at
+       both corners
+     - 783 to 784 registers; the 779 delivered loads shifted and captured
+       without delays in 7 slices; a stated part (the chain test and 98 loads)
+       with SDF: unload equal to the zero-delay unload at both corners, no
+       timing-check violation; the whole set with SDF not run
+     - W26
+   * - production patterns
+     - a chain test and at most 1,000 loads for a stated test time; 95% test
+       coverage over the whole stuck-at list, with the fault coverage; a
+       netlist sample as a check
+     - a chain test and 779 loads (64 random, 33 enable, 682 stuck-at), 615,425
+       cycles or 24.62 ms at 25 MHz; test coverage 94.43%, fault coverage
+       90.52% over 209,670 faults in the capture model, under the target
+       (pending); netlist sample of seed 2: 499 of the first 546 detected,
+       91.4% (95% interval 88.7 to 93.5%), 49 of them stopped clocks detected
+       from both power-up values; the model gives 497 on the same faults and
+       credits none that the netlist misses
+     - O8, O10, O9
+   * - core clock, setup
+     - 8.333 ns at the slow corner, 0.5 ns kept
+     - +0.810 ns (func and bist, slow corner, extracted)
+     - W26
+   * - hold, every mode
+     - at least +0.10 ns at both corners
+     - +0.119 ns in func, bist, shift and capture at the fast corner
+     - W26
+   * - power at the workload
+     - at most 92.0 mW
+     - 86.8 mW (80.3 mW of core with the ring SRAM correction)
+     - W26
+   * - cell area
+     - at most 667,247 um2, spares included
+     - 663,789 um2
+     - W26
+   * - core reset
+     - 3.0's spread, recovery and removal
+     - spread 0.451 ns, recovery +3.786 ns (slow), removal +0.583 ns (fast)
+     - N4
+   * - result port
+     - 7.5 ns output delay into 8 pF; data changes at least 2.0 ns after the
+       capturing ``res_clk`` edge
+     - setup +2.614 ns, hold +1.478 ns over the 2.0 ns (slow corner); no host
+       violation with SDF
+     - W26
+   * - throughput, latency
+     - at most 1,100 cycles a shot, 28 cycles
+     - 1,024, 22
+     - W26
+   * - spare cells
+     - an island within 200 um of every logic cell
+     - largest distance 190.5 um
+     - W26
+   * - hold buffers
+     - under 10% of cell area
+     - 4.49%
+     - W26
+   * - IR drop
+     - 2% per rail at 1.25 x the higher load
+     - 0.49% VDD, 0.29% VSS at 1.25 x 80.3 mW (functional peak; shift 24.1 mW)
+     - W26
+   * - DRC, LVS, density, antennas
+     - clean
+     - pass; the kit's whole deck with its extra rules: 0 markers counted (900
+       inside the kit's pad cells are not)
+     - W26, D7
+   * - coverage, mutants
+     - 90%; 26 of 30 and 14 of 20
+     - 99.0% of lines, 98.5% of branches; 28 of 30, 20 of 20
+     - W26
+   * - rebuild
+     - the GDS of the hand-off repeated
+     - GDS file equal to the hand-off manifest's (9f533d5dda74c173)
+     - V5
+
+Open items of release 3.1, as it was released:
+
+- The 12 SRAM read capture gates stay covered by BIST alone, since their
+  registers capture unknown data in test mode (24 enable faults).
+- The stuck-at test coverage of the delivered set is 94.43% of 200,988
+  faults (fault coverage 90.52% of 209,670), from the capture model over the
+  whole list (runs O8 and O10), under the 95% target after three attempts.
+  8,466 memory-shadow faults (4.2%) set the limit, since no load can show
+  them while the SRAMs are off in test mode; 2,452 faults change the shift in
+  ways that the model cannot decide, 171 reach only output pads and 97 were
+  aborted by the solver's time limit. The solver's limit is in wall time, so
+  ```make scan-loads-stuck```` can give another file on another machine
+  (runs/stuck_patterns.rst).
+- The netlist sample of seed 2 (O9) was stopped for time after 546 of its
+  1,200 faults. On those 546 the model credits no fault that the netlist
+  run misses. The model counts
+  lower than the netlist run on 2 clock-gate scan enables, and the netlist
+  target credits 5 X-only faults off clock paths from its two uniform
+  power-up runs, which the rule does not cover.
+- The timed scan simulation in sign-off runs a stated part of the set: the
+  chain test, every 8th random load and every 8th later load (98 of 779).
+  The whole set with SDF would take about 40 hours of processor time a
+  corner and was not run.
+- Capture power was not compared with 3.0, since sign-off's power check runs
+  the functional workload only.
+- 3.0 was signed off again at ee868b3 with the timed scan simulation of the
+  97 loads in slices (W25, SIGNOFF PASS, every own script passing), which
+  closes W24's open item. ``make signoff RELEASE=3.0`` was not run at the
+  final commit, so 3.0's scan simulations of the 779 loads were not run.
+- The spare cells are 3.7% of the logic cells of 2.0's count, over the 2%
+  asked, since the 200 um rule over the corridor, slice channels and side
+  margins sets the count (runs/layout_2_0.rst).
+- Most repair buffers are real: IHP's fanout limit of 8 alone needs over
+  3,300 of them, and 3.0 has 4,725 against 5,515 in 2.0. Global routing's
+  repair still adds about 130 buffers with no limit broken before it, for a
+  cause not found (runs/repair_buffers.rst).
+- Hold buffers rose from 1,924 in 2.0 to 3,130 (4.49% of the cell area),
+  about 600 of them from the shift view's repair on the routed database
+  (runs/layout_3_0.rst).
+- The outline is 1.0's for the drop-in, so the placed utilization is what
+  the cells give in it (53.24% with the spares), not a chosen 53%.
+- Sign-off's rtl check rests 15 of 22,343 compare points (the censor's window
+  width) on random cycles. Two mutants survive, both acting only in test
+  mode (runs/mutants.rst). Its electrical check passed the two nets of 9
+  load pins in the first form of the ECO (E3), which drove 8 cells each; the
+  help does not say whether it counts pins or cells (runs/release_3_1.rst).
+- The hand-off's Liberty models read the result port pessimistic and carry no
+  arc into ``res_clk``, and the host check at the pads covers one reset and one
+  sensor phase (runs/handoff.rst).
+- The power check weighs the ring banks' read and write enables as
+  independent, so its ring SRAM figure is 5.0 mW low; the IR run adds it
+  back, and the integration notes size the core supply for 80.3 mW.
+- Releases 1.0 to 3.0 keep the open items listed with them in
+  doc/releases.rst.
 
 Release 3.0
 -----------
@@ -482,9 +675,13 @@ field came as planned changes with their own reviews.
 Rebuilding earlier releases
 ---------------------------
 
-3.0 is built from the main sources, as the base of 3.1, and ``make signoff
-RELEASE=3.0`` signs it off with 1.0's rebuilt layout for the frozen outline.
-1.0, 1.1 and 2.0 are still built from the repository. 2.0 builds in a work
+3.0 and 3.1 are built in a work tree of 30b34ff, the last commit whose
+sources they are: ``make signoff RELEASE=3.0`` signs off 3.0 with 1.0's
+rebuilt layout for the frozen outline, and ``RELEASE=3.1`` builds 3.0 and
+then 3.1 as its metal-only ECO (eco/gate_test.patch, flow/metal_eco.tcl,
+tools/eco.mk and signoff/ocala_fpr_v3_1.toml, which stay in the tree as they
+ran there). Neither was run again after 4.0's changes. 1.0, 1.1 and 2.0 are
+still built from the repository. 2.0 builds in a work
 tree of its last commit, 23174a4, as ``make signoff RELEASE=2.0`` and ``make
 handoff RELEASE=2.0``. ``make signoff
 RELEASE=1.0`` (or ``1.1``) and ``make handoff RELEASE=...`` run in a git work
@@ -519,21 +716,21 @@ nothing built by hand in the working checkout enters it.
    working checkout. A clone elsewhere leaves the lock not applicable, and
    such a verdict does not release. Link the clone's build/ to a folder with
    about 40 GB free.
-3. For 3.0, to save time, build first with ``make release-build`` (1.0,
-   whose final DEF the frozen check reads) beside ``make gds``. ``make
-   signoff`` then finds both up to date. 3.1 is frozen against 3.0's final
-   layout, which its own ``make signoff`` builds.
+3. ``make signoff`` builds 1.0 (``make release-build``), whose final DEF the
+   frozen check reads, after the release's own layout. The scan loads in
+   tests/cases are made from the release's routed netlist, so a release whose
+   layout changed must have them made again (``make scan-loads-stuck``) and
+   committed before this step.
 4. Run ``make signoff SIGNOFF_FLAGS=--release THREADS=8``. The verdict line
    must read ``SIGNOFF PASS`` with nothing under not applicable but
-   ``rebuilt``, ``levels`` and ``faults``, and the summary of the project's own
+   ``rebuilt`` and ``levels``, and the summary of the project's own
    scripts must read ``signoff summary: PASS``. Add ``--record`` only where the
    record rows must be renewed, in a run of its own.
 5. Run ``make handoff HANDOFF_RUN=Wnn``. It must read back every item and
    pass BIST with the planted fault found.
 6. Rebuild the layout once more from synthesis in another fresh clone of the
-   same commit (``make gds``, with ``eco-gds`` for 3.1; 4 threads serve), and
-   compare the sha256 of its final GDS (build/eco/final for 3.1) with the
-   hand-off manifest's.
+   same commit (``make gds``; 4 threads serve), and
+   compare the sha256 of its final GDS with the hand-off manifest's.
 7. Run ``make drc-full`` on the release GDS, or on a file of the same sha256.
 8. Commit the excerpts: the verdict and figures to runs/signoff.rst, the
    table row to runs/runs.rst, the hashes to runs/release.rst, and name the

@@ -41,8 +41,9 @@ following falling edge.
      - marker
      - 1 on pixel 0 of a shot; read from lane 0 only, ignored on lane 1
 
-The link runs without gaps: every ``sen_clk`` cycle carries a pair. At 50 MHz
-a shot of 512 pairs takes 10.24 us, or 1,228.8 core cycles.
+The link runs without gaps: every ``sen_clk`` cycle carries a pair.
+``sen_clk`` may stop after any pair and start again at any time. At 50 MHz a
+shot of 512 pairs takes 10.24 us, or 1,228.8 core cycles.
 
 Shots
 -----
@@ -96,14 +97,14 @@ Throughput
 ----------
 
 A shot needs 1,024 issue cycles. The busy counter counts, for each shot, the
-core cycles in which a pixel of that shot issues, and the cycles in which a
-pixel of that shot is ready in the FIFO but held back by the core. A pixel that
-waits for its phase slot because the FIFO had run empty waits for the link and
-is not counted. The count of the last completed shot is read in
+core cycles in which a pixel of that shot issues, and the cycles in which its
+first pair is held after a shot of fewer than eight pixels (Shots). A pixel
+that waits for its phase slot because the FIFO had run empty waits for the link
+and is not counted. The count of the last completed shot is read in
 ``SHOT_CYCLES``. It is 1,024 for a complete shot with no stall, and is taken
 when the 1,024th pixel issues. A short shot's count is taken when the next shot
-starts. The limit is 1,100 cycles, which the core meets up to a sensor clock of
-60 MHz; at 50 MHz the core is idle for 17% of each shot.
+starts. The limit is 1,100 cycles, which the core meets at a sensor clock of 50 MHz.
+At that rate the core is idle for 17% of each shot.
 
 Pixel state
 -----------
@@ -283,13 +284,30 @@ pipeline, in column order:
 
 A result leaves as two beats on ``res_d`` at 60 MHz with ``res_valid`` high
 (see the interface specification, Result port). A row's 32 results arrive in
-320 ns at 50 MHz and leave in 1.07 us, so up to 22 wait, and 24 at a sensor
-clock of 60 MHz. The result FIFO holds 32. The descending order puts at least
-31 row times (9.9 us at 50 MHz) between the starts of two closing rows, so a
-row never queues behind the one before it, and every row leaves at the same
-offset from its own pixels. An ascending order would close row 31 at the end of
-one shot and row 0 at the start of the next, and row 0 would leave about 90
-core cycles late.
+320 ns at 50 MHz and leave in 1.07 us, so up to 22 wait in the result FIFO,
+which holds 64. Between whole shots numbered in sequence the descending order
+puts at least 31 row times (9.9 us at 50 MHz) between the starts of two closing
+rows, so no row queues behind the one before it, and every row leaves at the
+same offset from its own pixels.
+
+A short shot or a ``SHOT_COUNT`` write can bring two closing rows closer. A
+shot cut right after its closing row ``k`` is followed by row ``k - 1`` of the
+next shot ``k - 1`` row times later, so rows 1 and 0 can follow each other
+directly. A write can make the shot after one that closed row 31 close row 0,
+1 or 2. A closing row whose first pixel arrives less than 1.07 us after that of
+the previous closing row queues behind the previous row's results, and its
+results leave later than the fixed offset by the time the port needs for the
+results ahead of them. Two rows that follow each other directly leave up to 45
+results waiting, and column 0 of the later row leaves 112 core cycles after its
+pixel's last beat. A run of short shots that close rows 3, 2, 1 and 0, each cut
+right after its row, leaves up to 60 waiting, and column 0 of row 0 leaves
+after 173 core cycles. These are the closest closing rows that short shots can
+give, and a single ``SHOT_COUNT`` write among them brings no more results
+together, so no result is lost. A result never waits behind more than 63
+others, so column 0 of a queued row leaves within 280 core cycles (the latency
+limit and 63 results of four core cycles). Only several ``SHOT_COUNT`` writes
+within a few shots can fill the FIFO. A result that then finds it full is
+dropped and sets ``STATUS.tx_overflow``.
 
 Latency
 -------
@@ -297,10 +315,12 @@ Latency
 The latency of a result is counted from the ``sen_clk`` falling edge that
 carries the last beat of the pixel's word to the rising edge of ``clk_res`` that
 launches the pixel's first beat, at the pads. In release 1.0 that edge is the
-rising edge of ``res_clk``; in release 1.1 it comes half a core cycle after a
-rising edge of ``res_clk``. It holds for a result that does
-not queue behind others, which is column 0 of every row. The limit is 28 core
-cycles (233.3 ns) at the slow corner.
+rising edge of ``res_clk``. From release 1.1 it comes half a core cycle after
+a rising edge of ``res_clk``. The limit is 28 core cycles (233.3 ns) at the
+slow corner. It holds for column 0 of every row whose first pair does not wait
+behind other pairs, in the receive FIFO or in the hold after a shot of fewer
+than eight pixels, and whose row does not queue behind another row's results
+(Results). A held pair adds its held cycles.
 
 .. list-table:: Latency walk, slow corner
    :header-rows: 1
@@ -433,6 +453,9 @@ test mode, so every scan register shifts on a rising edge.
 
 While ``rst_n`` is low, ``res_valid`` and ``spi_miso`` are low and nothing is
 accepted on any port. While the receiver is in reset, sensor words are dropped.
+The receiver leaves reset on the second rising edge of ``sen_clk`` after
+``rst_n`` rises, ``rx_reset`` is cleared or a BIST run ends, so the sensor
+sends its first marker no earlier than the third ``sen_clk`` cycle.
 The receiver reset leaves the censor pipeline, ring, result FIFO and registers
 alone: pixels already issued complete normally, and results already queued
 leave. In test mode every asynchronous reset pin is driven from ``rst_n``
@@ -1065,6 +1088,27 @@ Tests
   against the patched RTL (sign-off), and against release 3.0's final
   netlist with ``test_mode`` low and the revision bit moved.
 
+Release 4.0
+-----------
+
+Release 4.0 is a new base layer set in the die, core, pads and pin order of
+release 1.0. Its RTL carries the clock gate test enable of release 3.1, and
+its base identifier becomes 0x0F4, so it reads ``ID`` 0x0F40. It differs from
+release 3.1 at the ports in three points:
+
+- The result FIFO holds 64 results instead of 32, so closing rows that a short
+  shot or a ``SHOT_COUNT`` write brings together queue without loss
+  (Results).
+- The write side of the receive FIFO samples the read pointer on the rising
+  edge of ``sen_clk`` and reads it on the falling edge that writes the pair,
+  so a pair that arrives after ``sen_clk`` has stopped finds the pointer of
+  that moment and is dropped only if the FIFO is full.
+- A shot whose odd pixel a receiver reset or a BIST run drops is short, also
+  when that pixel is its last.
+
+The larger FIFO adds 1,024 registers, and the scan chains hold 911 and 912
+registers.
+
 Memory BIST
 -----------
 
@@ -1082,7 +1126,7 @@ register and keeps one sticky fail bit.
 A run holds the receiver in reset, waits 64 core cycles for the ring path to
 drain, keeps every memory enable low for the cycle before and after each change
 of the BIST enable, runs the test (10 x 512 accesses), clears the row map and
-releases the receiver. It takes about 5,300 core cycles. At the end
+releases the receiver. It takes 5,195 core cycles. At the end
 ``STATUS.bist_done`` is set, ``BIST_FAIL`` holds the twelve fail bits and
 ``STATUS.bist_fail`` is their OR. Sensor words that arrive during a run are
 dropped, and the next shot starts at the next marker. A start written while a
