@@ -261,3 +261,36 @@ named 204 such faults. The sliced zero-delay scan simulation
 joined two slices of 4 loads into an unload equal to the unsliced run's, bit
 for bit; a slice whose chain-test capture differs from the others' fails the
 join, which was not tried on a bad input.
+
+Floorplan check items on the pending list
+-----------------------------------------
+
+The floorplan check reads rows ``floorplan-check/ITEM`` from signoff/pending.
+On L15's placed layout, with the utilization row listed and a second row
+added for the aspect, which passes, the check failed on the listed item that
+passes::
+
+   OPEN  utilization: 55.03% (at most 53 +1 in the outline of 1.0), pending: ...
+   FAIL  aspect: 1.020 (1.0 to 1.3), but the pending list holds it as open
+   floorplan check: 1 failed
+
+With the utilization row taken out it failed on that item::
+
+   FAIL  utilization: 55.03% (at most 53 +1 in the outline of 1.0)
+   floorplan check: 1 failed
+
+Sensor lane timing
+------------------
+
+scripts/sensor_timing.tcl was run on copies of itself with one defect each,
+on a placed database: the uncertainty lost when the clock is rebuilt, a
+waveform other than the one asked for, the falling-edge input delays dropped
+and a false path added. Each made it fail. It also fails without a SPEF file
+or a layout, and fails on hold when the placed database has no clock tree.
+
+Repair bench
+------------
+
+Each defect of release 3.1 planted back into the RTL (tests/faults, sign-off's
+faults check) fails its own run of ``make repair-bench``, and the sources of
+3.1 fail all three runs (R4, runs/release_4_0.rst).

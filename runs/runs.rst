@@ -787,6 +787,58 @@ The runs of release 3.0 follow.
      - ee868b3 in a fresh clone
      - ``make signoff RELEASE=3.0`` at 4 threads, the timed scan simulation in slices
      - SIGNOFF PASS ocala_fpr-v3_0, 31 passed, lock compared; own scripts pass; timed scan at both corners: 0 of 651,872 bits differ, no timing-check violation; 2 h 55 min on a shared machine
+   * - R4
+     - 30b34ff with eco/gate_test.patch (3.1's RTL)
+     - ``make repair-bench``: rows_meet, rx_restart, cut_last
+     - all three fail: 14 of 64 results lost (rows 1 and 0), 30 (rows 3 to 0); 6 of 9 restarts lose the marker or second pair; ``short_shot`` clear at ``SHOT_CYCLES`` 1,023
+   * - R5
+     - 401c7ee (4.0's RTL)
+     - ``make repair-bench``
+     - all three pass: no result lost, column 0 of a queued row at 112 and 173 core cycles, 9 of 9 restarts whole, ``short_shot`` set
+   * - L15
+     - 12e4b87
+     - ``make gds`` from synthesis, 8 threads
+     - routed, 0 DRC; 22,494 cells; chains of 911 and 912; placed utilization 55.03% (over 54%); setup +1.396 ns, hold +0.119 ns (flow extraction)
+   * - Z5
+     - 12e4b87 and later scripts, L15
+     - whole sign-off with ``--record``, not committed
+     - SIGNOFF FAIL: electrical (6 ring_a3 BIST pins at up to 1.3 ns slew), and the locked bench's bench, gatesim, coverage and mutants; every other check passed
+   * - T3
+     - 0fc2558, L15 with Z5's parasitics
+     - ``make sensor-timing``, 40% to 60% high
+     - SENSOR PASS in func and bist at both corners: setup +1.313 ns (40%) and +0.917 ns (60%), hold +0.447 ns (slow); hold +0.151 ns (fast)
+   * - L16
+     - f598e53
+     - L15 with the ECO stage again (slew repaired after the hold buffers)
+     - routed, 0 DRC; sign-off slack 78 of 78, electrical 37 of 37; setup +1.396 ns, hold +0.119 ns
+   * - M6
+     - 1e48641
+     - ``make function-without-edges``
+     - lines 99.0%, branches 98.3% (locked bench alone); 26 of 30 and 20 of 20 mutants; survivors 1, 16, 21, 22
+   * - O11
+     - f598e53, L16
+     - ``make scan-loads-stuck`` at 8 jobs
+     - 39 enable loads, 771 stuck-at loads (775 before compaction), 2 aborted; 1,351 s
+   * - M7
+     - 3d502be
+     - ``make function-without-edges`` with the repair bench's two new cases
+     - lines 99.2%, branches 98.5% with the repair bench (99.0%, 98.3% by the locked bench alone); 28 of 30 and 20 of 20 mutants; survivors 16 and 21 (test mode only)
+   * - W27
+     - 1720af5 in a fresh clone
+     - ``make signoff SIGNOFF_FLAGS=--record`` at 8 threads, lock compared; the checks after the own checks run by hand beside make's loop
+     - SIGNOFF OPEN, 27 passed, open: bench, coverage, mutants, gatesim; layout equal to L16 (DEF and netlist); setup +1.415 ns, hold +0.108 ns, 86.93 mW; own checks: scan, reset, hold buffers 3.61%, spares 191.4 um, enable faults 402 of 428, repair bench, result port, host, timed scan part (110 loads, 0 of 853,281 bits differ), IR 0.50%, sensor lanes pass; floorplan utilization and fault model (94.71%) open; summary OPEN; hand-off 105 of 105, BIST pass, fault found; GDS 331d54b4aafeb63b
+   * - Z7
+     - 1720af5, W27's build and record rows
+     - sign-off with ``--release``, 4 cores
+     - SIGNOFF FAIL, 28 passed (record 21 of 21), failed: bench, coverage, mutants, gatesim, the open items of W27
+   * - N5
+     - 1720af5, W27's build
+     - ``make reset-network``
+     - spread 0.492 ns, recovery +4.223 ns (slow), removal +0.666 ns (fast)
+   * - V6
+     - 1720af5 in a fresh clone
+     - ``make gds`` from synthesis on 4 threads
+     - GDS file equal to W27's and to its manifest (331d54b4aafeb63b)
 
 Records of the runs that decided something: placement.rst (P1 to P6),
 route.rst (F1), signoff.rst (W1 to W20, the whole sign-off runs and the
@@ -800,4 +852,5 @@ layout_2_0.rst (L1 to L9, X3, X4), cts_estimate.rst (L10), metal_eco.rst
 reset_tree.rst (N2, N3), layout_3_0.rst (L11 to L14, W15), ir_load.rst (I2,
 I3), power_3_0.rst (Q2), release_3_1.rst (E3, E4, K3 to K5, J1, J2, M5,
 B2, Z1, Z2, Z4, N4, D6, D7), test_program.rst (W21 to W24, J3, J3a, J4,
-K6, O1, O2) and stuck_patterns.rst (O3 to O10, W25, W26).
+K6, O1, O2), stuck_patterns.rst (O3 to O10, W25, W26) and release_4_0.rst
+(R4, R5, L15, L16, Z5, T3, M6, M7, O11, W27, Z7, N5, V6).

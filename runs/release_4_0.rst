@@ -1,0 +1,262 @@
+Release 4.0 runs
+================
+
+Release 4.0 is a new base layer set in the die, core, pads and pin order of
+release 1.0. It carries 3.1's clock gate test enable in its RTL and mends
+three faults that release 3.1 showed at its ports (the specification, Release
+4.0). The runs below were made on this machine at 8 threads unless stated.
+
+R4 and R5, the repair bench
+---------------------------
+
+tests/repair/repair_tb.sv drives the chip from its ports against the model.
+It was written from the specification and the failing cases, not from the
+RTL. R4 ran it on release 3.1's RTL (30b34ff with eco/gate_test.patch
+applied), R5 on the mended RTL (401c7ee), each through ``make repair-bench``
+(about 15 s with the build).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run and case
+     - 3.1 (R4)
+     - 4.0 (R5)
+   * - ``rows_meet`` A: write at pair 100, shot cut after row 1, shot 1311
+       closes row 0
+     - 14 of 64 results lost, column 0 of row 0 at 112 cycles, ``STATUS``
+       0x0009
+     - none lost, 112 cycles, about 45 results waiting, ``STATUS`` 0x0001
+   * - ``rows_meet`` B: write during a shot that closes row 31, next shot
+       closes row 0
+     - 14 lost, 111 cycles, ``STATUS`` 0x0008
+     - none lost, 111 cycles, about 45 waiting
+   * - ``rows_meet`` C: short shots closing rows 3, 2, 1 and 0
+     - 30 lost, column 0 of row 0 never sent
+     - none lost, 173 cycles, about 60 waiting
+   * - ``rx_restart``: 8, 20 or 60 one-pair shots, ``sen_clk`` stopped 1, 3
+       or 6 us
+     - 6 of 9 fail: the marker lost (``SHOT_COUNT`` does not advance,
+       ``SHOT_CYCLES`` 1,029) or the second pair lost (``SHOT_CYCLES``
+       1,022, ``rx_overflow`` set again)
+     - 9 of 9 whole: ``SHOT_CYCLES`` 1,024, 64 of 64 results
+   * - ``cut_last``: ``CONTROL`` written over a sweep of landings around
+       pixel 1,023
+     - ``SHOT_CYCLES`` 1,023 with ``STATUS`` 0x0000 (receiver reset, step +1)
+       and 0x0010 (BIST, step 0)
+     - the same steps give 0x0001 and 0x0011
+
+The figures of waiting results are inferred from how late each result left.
+A cycle model of the queue (pairs every 2.4 core cycles, a result every 4)
+gave 45 for two adjacent rows and 61 for rows 3 to 0, which R5 confirms. The
+bench's cross-check in the simulator and in a build with random register
+starts passed the same three runs on 4.0.
+
+Each defect planted back into the RTL fails only its own run (tests/faults,
+listed under [[fault]] in the configuration):
+
+.. code-block:: text
+
+   result_fifo_32        rows_meet: BENCH FAIL: 6 errors, the first: rows_meet A: 14 of 96 results were never sent
+   read_pointer_falling  rx_restart: BENCH FAIL: 36 errors, the first: rx_restart 20 one-pair shots, 1 us stop,
+                         first whole shot: register 0x07 reads 4110, expected 4111
+   last_pixel_not_short  cut_last: BENCH FAIL: 2 errors, the first: cut_last rx_reset step +1: SHOT_CYCLES reads
+                         1023 at the next marker, but STATUS 0000 has short_shot clear
+
+The locked bench
+----------------
+
+The locked bench's ``edges`` run closes row 1 in a shot of 32 pairs and row 0
+in the next of 16, and fails unless results are lost to the overload. That is
+3.1's behaviour, which 4.0 mends, so the run fails on 4.0's RTL and on both
+netlists:
+
+.. code-block:: text
+
+   OPEN  bench        20 of 21 items passed
+           fail run/test=edges: BENCH FAIL: 2 errors, after: ERROR 135978.324 ns: no result was lost to the overload
+   ERROR coverage     1 of 2 items passed
+   ERROR mutants      0 of 1 items passed
+           error run: with no mutant on, run test=edges of ocala_fpr_tb does not pass on the RTL
+
+Sign-off's coverage and mutant checks need every run to pass, so they cannot
+run. The four items stand as pending rows. ``make function-without-edges``
+(run M6) runs both checks on a copy of design.json without that one run:
+
+.. code-block:: text
+
+   PASS  coverage     3 of 3 items passed
+           note: lines: 99.0% by the design's own bench alone
+           note: branches: 98.3% by the design's own bench alone
+   PASS  mutants      2 of 2 items passed
+           note: survivor 1 (all): rtl/gaphist.sv:34: u_core.u_censor.hist_bin[0] stuck at 1 in 'hist_bin == k'
+           note: survivor 16 (all): rtl/clock_gate.sv:8: ... u_gate.test_en stuck at 0 at pin SCE
+           note: survivor 21 (all): rtl/ocala_core.sv:860: u_core.u_clk_rst.u_core_mux0.test_mode stuck at 0
+           note: survivor 22 (all): rtl/sync_half_cycle.sv:12: u_core.u_rx_fifo.g_rd_gray_seen[0].u_sample.stage_q stuck at 0
+
+That is 26 of 30 and 20 of 20 caught. Survivors 16 and 21 act in test mode
+only, as in 3.0. Survivors 1 and 22 are new in the draw, which follows the
+changed RTL. The repair bench then got a histogram case in ``rows_meet`` (4
+hits in bin 12, 1 in bin 13) and four backlog steps in ``rx_restart`` that
+bring the receive FIFO to 7 waiting pairs at read positions 6 to 9 before a
+row-0 shot. With each mutant planted by hand, ``rows_meet`` failed on HIST_13
+(reads 5, expected 1) and ``rx_restart`` on its 7-filler step (32 of 32
+results never sent, ``rx_overflow`` set). M7 (3d502be) then caught 28 of 30
+and 20 of 20, with 99.2% of lines and 98.5% of branches over both benches
+(99.0%, 98.3% and 26 of 30 by the locked bench alone). Only the 7-filler step
+meets the read position at which mutant 22 acts, so a change of the receive
+timing could move it off.
+
+L15 and L16, the layout
+-----------------------
+
+L15 (12e4b87) ran the whole flow from synthesis in about five minutes to
+routing. Synthesis gave 22,494 cells, 1,024 registers more than 3.1 for the
+result FIFO. The scan chains hold 911 and 912 registers. The floorplan check
+failed on the placed utilization only:
+
+.. code-block:: text
+
+   note  utilization without the spare islands: 54.37% (29546 um2 of spares)
+   FAIL  utilization: 55.03% (at most 53 +1 in the outline of 1.0)
+   pass  scan chains: lengths 912 912 912 912 912 911 911 911, spread 1 (10 at most)
+
+The die and core are 1.0's for the drop-in, so the FIFO's 78,000 um2 of cells
+raise the utilization. It stands as a pending row, ``floorplan-check/
+utilization``, which the floorplan check now reads.
+
+A first whole sign-off on L15 (Z5) failed the electrical check on six BIST
+pins of ring_a3:
+
+.. code-block:: text
+
+   fail slew/func/slow_1p08V_125C: 6 pins over; worst u_core.ring_a3.u_macro/A_BIST_DIN[31] 1.3 ns (at most 0.5952)
+
+The ECO stage's hold repair had placed the buffers of those pins, which face
+into the slice channel, outside the channel's fence on the far side of the
+macro: hold19666 (sg13g2_buf_1) drove two data pins over 731.6 um, and three
+delay cells drove address pins over 689 to 735 um. The stage repaired slew
+before the hold buffers only. From f598e53 it repairs slew and load again
+after them, and hold after that. L16 is L15 with that stage run again: the
+first extra round resized 15 cells, the second changed nothing, and sign-off's
+slack and electrical checks passed (78 of 78 and 37 of 37). Setup +1.396 ns
+and hold +0.119 ns in both views, by the flow's extraction.
+
+Z5 otherwise passed every check but those the locked bench stops (bench,
+gatesim, coverage, mutants), with DRC and LVS clean and the frozen outline
+equal to 1.0's.
+
+T3, the sensor lanes
+--------------------
+
+``make sensor-timing`` on L15 with Z5's parasitics, ``sen_clk`` at 20 ns and
+high for 40% to 60% of it (worst slack in ns over every ``sen_clk`` path):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup 40%
+     - setup 60%
+     - hold
+     - half-cycle paths keep the margins for
+   * - func and bist, slow
+     - +1.313
+     - +0.917
+     - +0.447
+     - 35.9% to 62.1%
+   * - func and bist, fast
+     - +2.755
+     - +2.569
+     - +0.151
+     - 26.2% to 72.8%
+
+A short high time binds the high byte (``sen_d1[1]`` into a FIFO entry on the
+falling edge), a long one the low byte (``sen_d1[5]`` into ``low_q`` on the
+rising edge). The read pointer sample has over 5 ns of slack at 40%. The range
+of 40% to 60% is the one the documents give.
+
+O11, the scan loads
+-------------------
+
+``make scan-loads-stuck`` on L16 (1,351 s at 8 jobs) aimed 39 loads at the 87
+enable faults that the 64 random loads miss, and made 771 stuck-at loads for
+the faults left by those 103 (775 before compaction). The pattern set is a
+chain test and 874 loads, 802,446 tester cycles (32.10 ms at 25 MHz).
+
+W27, the release run
+--------------------
+
+W27 ran ``make signoff THREADS=8 GATE_FAULT_JOBS=6 SIGNOFF_FLAGS=--record``
+in a fresh clone of 1720af5 beside the working checkout, so the lock was
+compared. Its final DEF and netlist equal L16's, and its GDS that of the
+working build. Once its own checks had run, make's loop was stopped and the
+checks that read sign-off's results (port, sensor, host, timed scan and IR)
+were taken from runs started by hand beside it with the same make targets,
+after sign-off had ended. The summary was then written by
+scripts/signoff_summary.py as make would have.
+
+.. code-block:: text
+
+   SIGNOFF OPEN ocala_fpr-v4_0 (not signed off): 27 passed; open: bench, coverage, mutants, gatesim;
+     not applicable: rebuilt, levels, record
+   PASS  faults       3 of 3 items passed
+   gate faults: 402 of 428 detected (stuck-at-0 202 of 214, stuck-at-1 200 of 214), 24 X only, 2 missed
+   test coverage: 208519 of 220159 (9777 proven untestable left out), 94.71 %
+   scan timed slow_1p08V_125C: 0 of 853281 unloaded bits differ from the zero-delay run
+   pass  VDD: 5.95 mV (0.50%) at 1.25 x 80.4 mW of functional peak (100.5 mW), limit 24.0 mV
+   SENSOR PASS func slow_1p08V_125C   (and func fast, bist slow, bist fast)
+   signoff summary: OPEN
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 3.1 (W26)
+     - 4.0 (W27)
+   * - setup, slow corner
+     - +0.810 ns
+     - +1.415 ns
+   * - hold, fast corner
+     - +0.119 ns
+     - +0.108 ns (func and bist), +0.118 ns (shift and capture)
+   * - power at the workload
+     - 86.8 mW
+     - 86.9 mW
+   * - cell area
+     - 663,789 um2
+     - 738,526 um2
+   * - synthesized cells
+     - 20,306
+     - 22,494
+   * - hold buffers
+     - 4.49%
+     - 3.61%
+   * - scan chains
+     - 783 and 784
+     - 911 and 912
+   * - loads, test coverage
+     - 779, 94.43%
+     - 874, 94.71%
+
+The enable faults missed are stuck-at-1 on ``u_core.u_issue.u_shot_gate``
+and ``u_core.u_mbist.u_run_gate``, the two that 3.1's proof showed
+untestable (runs/test_program.rst). The proof was not run again on 4.0. The
+fault model's classes: detected 189,303 and 19,216 more at either power-up
+value, redundant 7,853, test-mode constraints 1,924, memory shadow 8,712,
+shift effect unknown 2,703, pad logic 223, aborted 2.
+
+Z7 ran the sign-off command alone with ``--release`` on W27's build, after
+the record rows were committed: ``SIGNOFF FAIL ocala_fpr-v4_0 (not signed
+off): 28 passed; failed: bench, coverage, mutants, gatesim``, with the record
+check passing its 21 items. The release bars turn the open items into
+failures, so 4.0 is not released as signed off. ``make handoff
+HANDOFF_RUN=W27`` read back 105 of 105 items, BIST passed at both corners and
+found the planted fault in state_b_lo alone. N5 (``make reset-network`` on
+W27's build) gave a spread of 0.492 ns, recovery +4.223 ns at the slow corner
+and removal +0.666 ns at the fast. V6 built the layout again from synthesis
+in a fresh clone of 1720af5 on 4 threads, and its GDS file equals the
+manifest's (331d54b4aafeb63b).
+
+Not run on 4.0: the kit's whole DRC deck with its extra rules (``make
+drc-full``), a netlist sample of the stuck-at faults, the whole pattern set
+with SDF, and releases 3.0 and 3.1 at their commit 30b34ff.
