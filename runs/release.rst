@@ -94,3 +94,19 @@ Makefile, gave the same files on 8 and 4 threads:
 W18's hand-off manifest gives 9f533d5dda74c173... for gds/ocala_fpr.gds, the
 same as V5's file, so 3.1's release GDS is repeated from committed files.
 3.0's GDS is W17's.
+
+V6, release 4.0
+---------------
+
+V6 rebuilt 4.0 from synthesis in a fresh clone of 1720af5 on 4 threads
+(``make gds``), where the release run W27 used 8 and the working build L16
+was made from the same sources by stages:
+
+.. code-block:: text
+
+   file                  W27 (8 threads)    V6 (4 threads)     working build (L16)
+   final/ocala_fpr.gds   331d54b4aafeb63b   331d54b4aafeb63b   331d54b4aafeb63b
+   final/ocala_fpr.def   ba846631f8e42659   ba846631f8e42659   ba846631f8e42659
+
+W27's hand-off manifest gives 331d54b4aafeb63b... for gds/ocala_fpr.gds, the
+same as V6's file, so 4.0's GDS is repeated from committed files.

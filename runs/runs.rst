@@ -841,13 +841,13 @@ The runs of release 3.0 follow.
      - GDS file equal to W27's and to its manifest (331d54b4aafeb63b)
 
 Records of the runs that decided something: placement.rst (P1 to P6),
-route.rst (F1), signoff.rst (W1 to W20, the whole sign-off runs and the
+route.rst (F1), signoff.rst (W1 to W20 and W27, the whole sign-off runs and the
 layouts F2 to F6), review.rst (R1, R2), shot_count.rst (R3), mutants.rst (M1
 to M4), drc_full.rst (D1 to D5, D7), hold.rst (T1, T2), handoff.rst (H1, H2),
 bist_netlist.rst (G1, G2), ir.rst (I1), eco.rst (E1, E2, X1), scan_capture.rst
 (K1, K2), checks.rst (the project's own checks seen to fail),
 layout_2_0.rst (L1 to L9, X3, X4), cts_estimate.rst (L10), metal_eco.rst
-(Y1 to Y3), release.rst (V1 to V5), reset_2_0.rst (N1), power_2_0.rst
+(Y1 to Y3), release.rst (V1 to V6), reset_2_0.rst (N1), power_2_0.rst
 (Q1), enable_duty.rst (A1, A2), repair_buffers.rst (U1 to U3),
 reset_tree.rst (N2, N3), layout_3_0.rst (L11 to L14, W15), ir_load.rst (I2,
 I3), power_3_0.rst (Q2), release_3_1.rst (E3, E4, K3 to K5, J1, J2, M5,

@@ -644,3 +644,58 @@ Its figures are W17's (setup +0.8101 ns, hold +0.11857 ns, 86.814 mW), and
 the timed scan simulation, new among the own scripts, passes on 3.0 too (640
 unknown captures, no shut gate, 0 bits differ at both corners). ``RELEASE=2.0``,
 ``1.1`` and ``1.0`` were not run again.
+
+W27, release 4.0
+----------------
+
+W27 ran ``make signoff THREADS=8 GATE_FAULT_JOBS=6 SIGNOFF_FLAGS=--record`` in
+a fresh clone of 1720af5 beside the working checkout. Release 4.0 is a new
+layout (L16), so its record rows were written by this run. The locked
+bench's ``edges`` run fails on 4.0 by design (runs/release_4_0.rst), and the
+items it stops are open:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed
+   OPEN  bench        20 of 21 items passed
+   OPEN  coverage     1 of 2 items passed
+   OPEN  mutants      0 of 1 items passed
+   PASS  electrical   37 of 37 items passed
+   PASS  slack        78 of 78 items passed
+   PASS  crossings    18 of 18 items passed
+   PASS  frozen       4 of 4 items passed
+   OPEN  gatesim      22 of 24 items passed
+   PASS  lvs          25 of 25 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  faults       3 of 3 items passed
+   SIGNOFF OPEN ocala_fpr-v4_0 (not signed off): 27 passed; open: bench, coverage, mutants, gatesim;
+     not applicable: rebuilt, levels, record
+   signoff summary: OPEN
+
+Setup +1.415 ns and hold +0.108 ns (func and bist, +0.118 ns in shift and
+capture), 86.93 mW, IR drop 0.388% by sign-off's own check. The sensor lanes
+were timed by ``make sensor-timing`` with W27's parasitics, ``sen_clk`` at
+20 ns (worst slack in ns over every ``sen_clk`` path, func and bist alike):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup, 40% high
+     - setup, 60% high
+     - hold
+     - half-cycle paths keep the margins for
+   * - slow (1.08 V, 125 C)
+     - +1.313
+     - +0.917
+     - +0.447
+     - 35.9% to 62.1%
+   * - fast (1.32 V, -40 C)
+     - +2.755
+     - +2.569
+     - +0.151
+     - 26.2% to 72.8%
+
+Z7 ran the sign-off command again on W27's build with ``--release``:
+``SIGNOFF FAIL ocala_fpr-v4_0 (not signed off): 28 passed; failed: bench,
+coverage, mutants, gatesim``, with the record check passing 21 of 21.
