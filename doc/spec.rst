@@ -103,8 +103,8 @@ that waits for its phase slot because the FIFO had run empty waits for the link
 and is not counted. The count of the last completed shot is read in
 ``SHOT_CYCLES``. It is 1,024 for a complete shot with no stall, and is taken
 when the 1,024th pixel issues. A short shot's count is taken when the next shot
-starts. The limit is 1,100 cycles, which the core meets at a sensor clock of 50 MHz.
-At that rate the core is idle for 17% of each shot.
+starts. The limit is 1,100 cycles, which the core meets at a sensor clock of
+50 MHz. At that rate the core is idle for 17% of each shot.
 
 Pixel state
 -----------
