@@ -257,6 +257,9 @@ and removal +0.666 ns at the fast. V6 built the layout again from synthesis
 in a fresh clone of 1720af5 on 4 threads, and its GDS file equals the
 manifest's (331d54b4aafeb63b).
 
-Not run on 4.0: the kit's whole DRC deck with its extra rules (``make
-drc-full``), a netlist sample of the stuck-at faults, the whole pattern set
-with SDF, and releases 3.0 and 3.1 at their commit 30b34ff.
+D8 ran ``make drc-full`` on W27's GDS, the kit's whole deck with its extra
+rules: ``PASS  drc  3 of 3 items passed, 3107 s``, with the 900 markers inside
+the kit's pad cells not counted, as for 3.0.
+
+Not run on 4.0: a netlist sample of the stuck-at faults, the whole pattern
+set with SDF, and releases 3.0 and 3.1 at their commit 30b34ff.

@@ -65,7 +65,7 @@ it off (`make signoff RELEASE=3.1`).
 | spare cells | an island within 200 um of every logic cell | 120 islands, largest distance 191.4 um | W27 |
 | hold buffers | under 10% of cell area | 3.61% (2,910 hold buffers) | W27 |
 | IR drop | 2% per rail at 1.25 x the higher load | 0.50% VDD, 0.30% VSS at 1.25 x 80.4 mW (functional peak; shift 26.4 mW) | W27 |
-| DRC, LVS, density, antennas | clean | pass; the kit's extra rules not run (over 10,000 cells) | W27 |
+| DRC, LVS, density, antennas | clean | pass; the kit's whole deck with its extra rules: 0 markers counted (900 inside the kit's pad cells are not) | W27, D8 |
 | coverage, mutants | 90%; 26 of 30 and 14 of 20 | sign-off cannot run them (locked `edges` run); without that run: 99.2% of lines, 98.5% of branches, 28 of 30 and 20 of 20 with the repair bench (99.0%, 98.3% and 26 of 30 by the locked bench alone) | M7 |
 | rebuild | the GDS of the hand-off repeated | GDS file equal to the hand-off manifest's (331d54b4aafeb63b), rebuilt from synthesis on 4 threads | V6 |
 
