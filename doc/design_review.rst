@@ -34,7 +34,8 @@ named testbench run (``+test=NAME``) or flow step.
      - A 48-entry result FIFO at first. Replaced by the descending row order
        of S4, which removes the wrap, and a 64-entry FIFO for closing rows
        that still meet.
-     - ``workload`` (33 back-to-back shots, no result lost)
+     - ``workload`` (33 back-to-back shots, no result lost), ``edges`` (rows 1
+       and 0 after a short shot, sent whole)
    * - R3
      - Pairs arrive 2.4 cycles apart and an even pixel issues only on even
        cycles, so a counter of all cycles from first to last issue reads 1,126
@@ -196,8 +197,9 @@ RTL.
        bring two closing rows together (rows 1 and 0: 64 results in 0.65 us),
        so the result FIFO holds 64 results, two rows. The later row queues
        and leaves late by up to 280 core cycles, and no result is lost.
-     - ``workload`` (column 0 latency of every row), ``stress``; repair bench
-       ``rows_meet`` (rows 1 and 0, 31 and 0, and 3 to 0, no result lost)
+     - ``workload`` (column 0 latency of every row), ``stress``, ``edges``
+       (rows 1 and 0 sent whole); repair bench ``rows_meet`` (rows 1 and 0, 31
+       and 0, and 3 to 0, no result lost)
    * - S5
      - The plan defines the window centre for three valid estimates and for
        none. Row 0 and column 0 never have more than two. At a depth edge

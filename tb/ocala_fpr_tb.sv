@@ -1703,7 +1703,7 @@ module ocala_fpr_tb;
     wait (pairs_pushed - pairs_sent < 300);
 
     // Gap saturation in one-row shots. Then a two-row shot that closes row 1 and a one-row
-    // shot that closes row 0 put 64 results into 640 ns and overload the result fifo.
+    // shot that closes row 0 put 64 results into 640 ns, which the result fifo must hold.
     first_gap_shot = model.shot_count;
     for (shot = first_gap_shot; shot < 157; shot++) begin
       make_gap_shot(shot, first_gap_shot, 159);
@@ -1722,17 +1722,13 @@ module ocala_fpr_tb;
     make_gap_shot(159, first_gap_shot, 159);
     void'(push_shot(16));
     wait_shot_pair(shots_pushed - 2, 15);
-    result_mode = RESULT_LOSSY;
     make_gap_shot(160, first_gap_shot, 159);
     void'(push_shot(48));
     make_gap_shot(161, first_gap_shot, 159);
     void'(push_shot());
     drain_results();
-    result_mode = RESULT_STRICT;
-    if (results_lost == 0)
-      fail("no result was lost to the overload");
-    $display("INFO %0d results dropped by the full result fifo", results_lost);
-    model.status[STATUS_TX_OVERFLOW] = 1;
+    if (results_lost != 0)
+      fail($sformatf("%0d results of rows 1 and 0 were lost", results_lost));
     spi_check(ADDR_STATUS);
     spi_write(ADDR_STATUS, 16'h003F);
     check_histogram();

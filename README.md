@@ -129,11 +129,11 @@ part of the repository.
 
 | command | result |
 |---|---|
-| `sh .ci/run` | the test: bench, mutants and coverage (open while the locked `edges` run fails), the repair bench, flow through global placement with its checks, equivalence, early sign-off, floorplan check |
+| `sh .ci/run` | the test: bench, mutants and coverage, the repair bench, flow through global placement with its checks, equivalence, early sign-off, floorplan check |
 | `make signoff` | release 4.0 from synthesis to GDS, with 1.0's rebuilt layout for the frozen outline, its sign-off and its own checks (scan simulation with and without SDF, enable fault simulation, fault model, repair bench, result port, sensor lanes, IR drop); `SIGNOFF_FLAGS=--release` applies the release bars; `RELEASE=3.1`, `3.0`, `2.0`, `1.1` or `1.0` signs off that release in a work tree of its commit (30b34ff for 3.1 and 3.0) |
 | `make handoff` | after `make signoff`: GDS, LEF, Liberty, netlists, SPEF, SDC, IR reports, pinout and BIST logs in build/handoff, read back against sign-off, with a manifest |
 | `make drc-full` | sign-off's DRC with the kit's extra rules on the final GDS (over an hour) |
-| `make gate-faults`, `make gate-test-mutant`, `make repair-bench`, `make function-without-edges` | the enable fault simulation under the delivered loads and its mutant; the repair bench on the RTL; sign-off's coverage and mutant checks without the locked `edges` run, as a stand-in |
+| `make gate-faults`, `make gate-test-mutant`, `make repair-bench` | the enable fault simulation under the delivered loads and its mutant; the repair bench on the RTL |
 | `make scan-loads`, `make scan-loads-targeted`, `make scan-loads-stuck`, `make fault-model`, `make stuck-faults`, `make stuck-fault-compare`, `make stuck-fault-causes` | the delivered scan loads (random and the committed enable and stuck-at ones), the enable and stuck-at loads made again from the routed netlist (about 23 minutes at 8 jobs for the stuck-at ones), the whole stuck-at list in the capture model with its coverage (about 7 minutes at 12 jobs), the sampled netlist fault simulation with the X-only faults again from both power-up values (about 30 hours of processor time for 1,200 faults), the model against that run fault by fault, and the cause of each fault it leaves undetected |
 | `make release-build`, `make release-hashes` | 1.0 and 1.1 rebuilt from their commit, and their DEF and GDS compared with runs/release_hashes.csv |
 | `make reset-network`, `make power-breakdown`, `make enable-duty` | the core reset's insertion delay and recovery, and power by group, on the final layout; clock gate duties and state writes in the workload on the RTL |
