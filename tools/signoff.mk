@@ -126,29 +126,6 @@ drc-full:
 	grep -q '^extra_rules = true$$' $(DRC_FULL_DIR)/$(notdir $(SIGNOFF_CONFIG))
 	signoff run $(DRC_FULL_DIR)/$(notdir $(SIGNOFF_CONFIG)) -D stage=$(SIGNOFF_STAGE) --only drc --out $(DRC_FULL_OUT)
 
-# coverage and mutants without the locked bench's edges run
-# That run fails on 4.0 as signoff/pending states, and both checks need every
-# run of the bench to pass, so they cannot run under the release's own
-# configuration. A copy of design.json without that one run, under a
-# configuration of another name, gives their figures as a stand-in, which is
-# no sign-off.
-WITHOUT_EDGES_DIR = $(BUILD)/signoff/without_edges_config
-WITHOUT_EDGES_CONFIG = $(WITHOUT_EDGES_DIR)/ocala_fpr_without_edges.toml
-
-.PHONY: function-without-edges
-
-function-without-edges:
-	mkdir -p $(WITHOUT_EDGES_DIR)
-	python3 -c 'import json, sys; \
-	  d = json.load(open(sys.argv[1])); runs = d["bench"]["plusargs"]; \
-	  sys.exit("design.json has no run +test=edges") if "+test=edges" not in runs else None; \
-	  d["bench"]["plusargs"] = [run for run in runs if run != "+test=edges"]; \
-	  json.dump(d, open(sys.argv[2], "w"), indent=2)' design.json $(WITHOUT_EDGES_DIR)/design.json
-	sed -e 's#^design = "design.json"$$#design = "$(WITHOUT_EDGES_DIR)/design.json"#' \
-	  -e '0,/^name = .*/s//name = "ocala_fpr-without-edges"/' $(SIGNOFF_CONFIG) > $(WITHOUT_EDGES_CONFIG)
-	grep -q '^design = "$(WITHOUT_EDGES_DIR)/design.json"$$' $(WITHOUT_EDGES_CONFIG)
-	signoff run $(WITHOUT_EDGES_CONFIG) --only coverage,mutants --out $(BUILD)/signoff/without_edges
-
 # from sources to a verdict
 # 4.0 is signed off here. RELEASE=3.1, 3.0, 2.0, 1.1 or 1.0 signs off that
 # release in the work tree of its commit, with that commit's own targets and
