@@ -9,10 +9,12 @@ release 3.0 a new base layer set of the same function that lowers the power
 with clock gating and a built core reset tree, release 3.1 a metal and via
 change of 3.0 that lets scan capture test the clock gates' enables, and
 release 4.0 a new base layer set that mends three faults of 3.1 at its ports.
-Every release up to 3.1 is signed off by a whole ``make signoff`` under the
-release bars from a fresh copy of its release commit, and its records follow
-that commit. Release 4.0 is not signed off (Release 4.0, below). Each
-figure below names the run that made it (runs/runs.rst).
+Every release is run through a whole ``make signoff`` under the release bars
+from a fresh copy of its release commit, and its records follow that commit.
+Releases up to 3.1 are signed off. Release 4.0 passes the sign-off command but
+misses two of the project's own targets, so it is not signed off as a whole
+(Release 4.0, below). Each figure below names the run that made it
+(runs/runs.rst).
 
 .. list-table:: Releases
    :header-rows: 1
@@ -23,10 +25,10 @@ figure below names the run that made it (runs/runs.rst).
      - layout
      - release run
    * - 4.0
-     - 1720af5 (W27)
-     - the commits after 1720af5
+     - 1f66514 (W28)
+     - the commits after 1f66514
      - L16
-     - W27
+     - W28
    * - 3.1
      - 4c251dc (W18)
      - the commits after 4c251dc
@@ -69,15 +71,15 @@ repair bench fails on 3.1's RTL and passes on 4.0's (runs R4 and R5). ``ID``
 reads 0x0F40. The layout is L16, built from synthesis, and the sensor lanes
 are timed at 50 MHz with 40% to 60% duty (runs/release_4_0.rst).
 
-Release 4.0 is not signed off. W27, a whole ``make signoff
-SIGNOFF_FLAGS=--record`` from a fresh clone of 1720af5 with the lock
-compared, gave ``SIGNOFF OPEN ocala_fpr-v4_0 (not signed off): 27 passed;
-open: bench, coverage, mutants, gatesim``. The locked bench's ``edges`` run
-requires results to be lost where rows 1 and 0 meet, which is the fault that
-4.0 mends, so it fails on 4.0's RTL and netlists, and the coverage and mutant
-checks cannot run. Its placed utilization is 55.03%, over the 54% that the
-floorplan check allows in 1.0's outline, and its stuck-at test coverage is
-under the 95% target. The README gives its targets against W27.
+Release 4.0 is not signed off as a whole. W28, a whole ``make signoff
+SIGNOFF_FLAGS=--release`` from a fresh clone of 1f66514 with the lock
+compared, gave ``SIGNOFF PASS ocala_fpr-v4_0: 32 passed``. The locked bench's
+``edges`` run requires the results of rows 1 and 0 to leave whole where the
+two rows meet, and it passes on the RTL and on both netlists. The placed
+utilization is 55.03%, over the 54% that the floorplan check allows in 1.0's
+outline, and the stuck-at test coverage (94.71%) is under the 95% target, so
+the summary of the own scripts reads OPEN. ``make handoff`` read back 105 of
+105 items. The README gives the targets against W28.
 
 Release 3.1
 -----------

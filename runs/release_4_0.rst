@@ -263,3 +263,90 @@ the kit's pad cells not counted, as for 3.0.
 
 Not run on 4.0: a netlist sample of the stuck-at faults, the whole pattern
 set with SDF, and releases 3.0 and 3.1 at their commit 30b34ff.
+
+The corrected locked bench
+--------------------------
+
+The locked bench's ``edges`` run keeps its shots and now requires the 64
+results of rows 1 and 0 to leave whole and in order, with ``tx_overflow``
+clear. Copied into the project at 4442847, it passes on 4.0's RTL, and the
+five pending rows that its old form needed (bench, gatesim on both netlists,
+coverage, mutants) were removed with it. ``make function-without-edges``, the
+stand-in for coverage and mutants, was removed at 1f66514. CI on a clean clone
+of 1f66514 (THREADS=4, empty HOME, 222 s) passed bench 21 of 21, coverage and
+mutants.
+
+W28, the release run
+--------------------
+
+W28 ran ``make signoff THREADS=8 GATE_FAULT_JOBS=6 SIGNOFF_FLAGS=--release``
+in a fresh clone of 1f66514 beside the working checkout, so the lock was
+compared. Make ran every step itself: synthesis, layout, 1.0's rebuilt
+layout for the frozen outline, sign-off, the own checks and the late checks,
+then the summary. It took 80 minutes (21:25 to 22:45), of which the enable
+fault simulation took 2,274 s at 6 jobs. The final DEF and GDS equal W27's
+(ba846631f8e42659, 331d54b4aafeb63b).
+
+.. code-block:: text
+
+   PASS  bench        21 of 21 items passed, 98 s
+   PASS  coverage     3 of 3 items passed, 191 s
+   PASS  mutants      2 of 2 items passed, 196 s
+           note: survivor 16 (all): rtl/clock_gate.sv:8: ... u_gate.test_en stuck at 0 at pin SCE
+           note: survivor 21 (all): rtl/ocala_core.sv:860: u_core.u_clk_rst.u_core_mux0.test_mode stuck at 0
+           note: survivor 22 (all): rtl/sync_half_cycle.sv:12: u_core.u_rx_fifo.g_rd_gray_seen[0].u_sample.stage_q stuck at 0
+   PASS  gatesim      24 of 24 items passed, 216 s
+   PASS  drc          3 of 3 items passed, 1269 s
+   PASS  faults       3 of 3 items passed, 61 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS ocala_fpr-v4_0: 32 passed; not applicable: rebuilt, levels
+     fault-model: open
+       test coverage: 208519 of 220159 (9777 proven untestable left out), 94.71 %
+     floorplan-check: open, items on the pending list
+       OPEN  utilization: 55.03% (at most 53 +1 in the outline of 1.0)
+   signoff summary: OPEN
+
+Under the release bars, sign-off counts the locked bench alone for coverage
+and mutants: lines 98.99% (784 of 792), branches 98.54% (338 of 343), 27 of
+30 mutants and 20 of 20 control mutants caught. The corrected ``edges`` run
+now catches mutant 1 (histogram bin 13). Survivors 16 and 21 act in test mode
+only. Survivor 22 (bit 0 of the read pointer sample) is caught by the repair
+bench's 7-filler step (M7) and not by the locked bench, which the project
+cannot extend.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - W27 (1720af5)
+     - W28 (1f66514)
+   * - verdict
+     - SIGNOFF OPEN, 27 passed; open: bench, coverage, mutants, gatesim
+     - SIGNOFF PASS, 32 passed, under ``--release``
+   * - bench, gatesim
+     - 20 of 21; 22 of 24 (``edges`` fails)
+     - 21 of 21; 24 of 24
+   * - coverage (locked bench)
+     - not run (99.0% and 98.3% without ``edges``, M6)
+     - lines 98.99%, branches 98.54%
+   * - mutants (locked bench)
+     - not run (26 of 30 without ``edges``, M6)
+     - 27 of 30, 20 of 20
+   * - setup, hold, power
+     - +1.415 ns, +0.108 ns, 86.93 mW
+     - equal
+   * - own checks
+     - summary OPEN (fault model, utilization)
+     - equal, summary OPEN (fault model, utilization)
+
+The own checks gave W27's figures: hold buffers 3.61%, spares 191.4 um, enable
+faults 402 of 428 (2 missed, the two proven untestable on 3.1), test coverage
+94.71%, result port +2.803 ns and +1.215 ns, host capture with no violation,
+timed scan part (110 loads) with 0 of 853,281 bits differing at both corners,
+IR drop 0.50% on VDD and 0.30% on VSS at 1.25 x 80.4 mW, and the sensor lanes
+passing at both ends of the duty range. ``make handoff HANDOFF_RUN=W28`` in
+the same clone then read back 105 of 105 items in 3 minutes, and BIST on the
+final netlist passed at both corners and found the planted fault in
+state_b_lo alone. The fault model and the placed
+utilization miss their targets and stay on the pending list, so the design is
+not signed off as a whole although the sign-off command passed.

@@ -843,6 +843,10 @@ The runs of release 3.0 follow.
      - 1720af5, W27's GDS
      - ``make drc-full``, the kit's deck with its extra rules
      - pass, 3 of 3, 0 markers counted (900 inside the kit's pad cells are not); 3,107 s
+   * - W28
+     - 1f66514 in a fresh clone (the corrected locked bench)
+     - ``make signoff SIGNOFF_FLAGS=--release`` at 8 threads, lock compared, every check run by make; 80 minutes
+     - SIGNOFF PASS, 32 passed; bench 21 of 21, gatesim 24 of 24, lines 98.99%, branches 98.54%, mutants 27 of 30 and 20 of 20 (locked bench alone); layout, timing, power and own checks equal to W27's (GDS 331d54b4aafeb63b); fault model (94.71%) and utilization (55.03%) open; summary OPEN; hand-off 105 of 105, BIST pass, fault found
 
 Records of the runs that decided something: placement.rst (P1 to P6),
 route.rst (F1), signoff.rst (W1 to W20 and W27, the whole sign-off runs and the
@@ -857,4 +861,4 @@ reset_tree.rst (N2, N3), layout_3_0.rst (L11 to L14, W15), ir_load.rst (I2,
 I3), power_3_0.rst (Q2), release_3_1.rst (E3, E4, K3 to K5, J1, J2, M5,
 B2, Z1, Z2, Z4, N4, D6, D7), test_program.rst (W21 to W24, J3, J3a, J4,
 K6, O1, O2), stuck_patterns.rst (O3 to O10, W25, W26) and release_4_0.rst
-(R4, R5, L15, L16, Z5, T3, M6, M7, O11, W27, Z7, N5, V6, D8).
+(R4, R5, L15, L16, Z5, T3, M6, M7, O11, W27, Z7, N5, V6, D8, W28).

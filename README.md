@@ -27,47 +27,41 @@ stale full flag. A shot whose last pixel a receiver reset or a BIST run drops
 is flagged short. `ID` reads 0x0F40, and the sensor lanes are timed at 50 MHz
 with a duty cycle of 40% to 60%.
 
-Release 4.0 is not signed off. Run W27, a whole `make signoff
-SIGNOFF_FLAGS=--record` from a fresh clone of commit 1720af5 with the lock
-compared, gave `SIGNOFF OPEN ocala_fpr-v4_0 (not signed off): 27 passed;
-open: bench, coverage, mutants, gatesim`, with every failing item on the
-pending list. The locked bench's `edges` run expects results to be lost when
-closing rows 1 and 0 meet, which is 3.1's fault, so it fails on 4.0's RTL and
-netlists, and sign-off's coverage and mutant checks, which need every run to
-pass, cannot run. Under the release bars these open items fail it (run Z7,
-the same sign-off with `--release`: `SIGNOFF FAIL`, 28 passed, failed:
-bench, coverage, mutants, gatesim). Of the own scripts, the stuck-at test
-coverage (94.71%) misses its 95% target, and the placed utilization (55.03%)
-is over the 54% that the floorplan check allows in 1.0's outline, so the
-summary reads OPEN. `make handoff` read back 105 of 105 items, with BIST
-passing and its planted fault found. The figures below come from W27 unless
-another run is named. Release 3.1's statement and targets are in
-doc/releases.rst, and the sources and scripts of commit 30b34ff build and sign
-it off (`make signoff RELEASE=3.1`).
+Release 4.0 is not signed off as a whole. Run W28, a whole `make signoff
+SIGNOFF_FLAGS=--release` from a fresh clone of commit 1f66514 with the lock
+compared and every check run by make, gave `SIGNOFF PASS ocala_fpr-v4_0: 32
+passed` under the release bars. Two of the own scripts miss their targets and
+stand on the pending list, so the summary reads OPEN: the stuck-at test
+coverage (94.71% against 95%) and the placed utilization (55.03%, over the
+54% that the floorplan check allows in 1.0's outline). `make handoff` read
+back 105 of 105 items, with BIST passing and its planted fault found. The
+figures below come from W28 unless another run is named. Release 3.1's
+statement and targets are in doc/releases.rst, and the sources and scripts of
+commit 30b34ff build and sign it off (`make signoff RELEASE=3.1`).
 
 | target | specification | measured | run |
 |---|---|---|---|
 | closing rows that meet | no result lost; the documents give each row's offset | none lost with rows 1 and 0, 31 and 0, and 3 to 0 after short shots and a write; column 0 of a queued row at 112 and 173 core cycles, within the 280 stated; 3.1 lost 14 and 30 | R5, R4 |
 | stopped `sen_clk` | a pair dropped only if the receive FIFO is full | 9 of 9 restarts after 8 to 60 one-pair shots and 1 to 6 us stops received whole; 3.1 failed 6 | R5, R4 |
 | cut at the last pixel | `short_shot` set | set after a receiver reset and after BIST at `SHOT_CYCLES` 1,023; 3.1 left it clear | R5, R4 |
-| sensor lanes | 50 MHz, 40% to 60% high, func and bist, both corners, 0.5 ns setup kept (slow), hold at least +0.10 ns | setup +1.313 ns at 40% and +0.917 ns at 60% (slow), hold +0.151 ns (fast); the half-cycle paths keep the margins from 35.9% to 62.1% high at the slow corner | W27 |
-| core clock, setup | 8.333 ns at the slow corner, 0.5 ns kept | +1.415 ns (func and bist, slow corner, extracted) | W27 |
-| hold, every mode | at least +0.10 ns at both corners | +0.108 ns in func and bist, +0.118 ns in shift and capture, at the fast corner | W27 |
-| power at the workload | at most 92.0 mW | 86.9 mW (80.4 mW of core with the ring SRAM correction) | W27 |
+| sensor lanes | 50 MHz, 40% to 60% high, func and bist, both corners, 0.5 ns setup kept (slow), hold at least +0.10 ns | setup +1.313 ns at 40% and +0.917 ns at 60% (slow), hold +0.151 ns (fast); the half-cycle paths keep the margins from 35.9% to 62.1% high at the slow corner | W28 |
+| core clock, setup | 8.333 ns at the slow corner, 0.5 ns kept | +1.415 ns (func and bist, slow corner, extracted) | W28 |
+| hold, every mode | at least +0.10 ns at both corners | +0.108 ns in func and bist, +0.118 ns in shift and capture, at the fast corner | W28 |
+| power at the workload | at most 92.0 mW | 86.9 mW (80.4 mW of core with the ring SRAM correction) | W28 |
 | core reset | 3.0's spread, recovery and removal | spread 0.492 ns, recovery +4.223 ns (slow), removal +0.666 ns (fast) | N5 |
-| result port | 7.5 ns output delay into 8 pF; data changes at least 2.0 ns after the capturing `res_clk` edge | setup +2.803 ns, hold +1.215 ns over the 2.0 ns (slow corner); no host violation with SDF | W27 |
-| throughput, latency | at most 1,100 cycles a shot, 28 cycles | 1,024, 22 | W27 |
-| drop-in | die, core, pads and pin order of 1.0 | ports, pins, pin order and outline equal 1.0's rebuilt final DEF | W27 |
-| utilization, aspect | 53%, 1.0 to 1.3, in 1.0's outline | 55.03% placed with the spares (54.37% without), open; 1.020 | L15, W27 |
-| scan | eight chains within 10 flops; shift and capture simulated, with SDF at both corners | 911 to 912 registers; the 874 delivered loads shifted and captured without delays in 7 slices; a stated part (the chain test and 110 loads) with SDF: unload equal to the zero-delay unload at both corners (0 of 853,281 bits differ), no timing-check violation; the whole set with SDF not run | W27 |
-| capture tests the gates | every enable fault outside the 12 SRAM read capture gates detected or proven untestable | 402 of 428 detected under the 874 loads; the 24 of the SRAM read capture gates X only; 2 missed, stuck-at-1 on `u_shot_gate` and `u_run_gate`, the two that a proof on 3.1 showed untestable (not proven again on 4.0) | W27 |
-| production patterns | a chain test and at most 1,000 loads; 95% test coverage over the whole stuck-at list | a chain test and 874 loads (64 random, 39 enable, 771 stuck-at), 802,446 cycles or 32.10 ms at 25 MHz; test coverage 94.71%, fault coverage 90.69% over 229,936 faults in the capture model, under the target (pending); no netlist sample on 4.0 | O11, W27 |
-| spare cells | an island within 200 um of every logic cell | 120 islands, largest distance 191.4 um | W27 |
-| hold buffers | under 10% of cell area | 3.61% (2,910 hold buffers) | W27 |
-| IR drop | 2% per rail at 1.25 x the higher load | 0.50% VDD, 0.30% VSS at 1.25 x 80.4 mW (functional peak; shift 26.4 mW) | W27 |
-| DRC, LVS, density, antennas | clean | pass; the kit's whole deck with its extra rules: 0 markers counted (900 inside the kit's pad cells are not) | W27, D8 |
-| coverage, mutants | 90%; 26 of 30 and 14 of 20 | sign-off cannot run them (locked `edges` run); without that run: 99.2% of lines, 98.5% of branches, 28 of 30 and 20 of 20 with the repair bench (99.0%, 98.3% and 26 of 30 by the locked bench alone) | M7 |
-| rebuild | the GDS of the hand-off repeated | GDS file equal to the hand-off manifest's (331d54b4aafeb63b), rebuilt from synthesis on 4 threads | V6 |
+| result port | 7.5 ns output delay into 8 pF; data changes at least 2.0 ns after the capturing `res_clk` edge | setup +2.803 ns, hold +1.215 ns over the 2.0 ns (slow corner); no host violation with SDF | W28 |
+| throughput, latency | at most 1,100 cycles a shot, 28 cycles | 1,024, 22 | W28 |
+| drop-in | die, core, pads and pin order of 1.0 | ports, pins, pin order and outline equal 1.0's rebuilt final DEF | W28 |
+| utilization, aspect | 53%, 1.0 to 1.3, in 1.0's outline | 55.03% placed with the spares (54.37% without), open; 1.020 | L15, W28 |
+| scan | eight chains within 10 flops; shift and capture simulated, with SDF at both corners | 911 to 912 registers; the 874 delivered loads shifted and captured without delays in 7 slices; a stated part (the chain test and 110 loads) with SDF: unload equal to the zero-delay unload at both corners (0 of 853,281 bits differ), no timing-check violation; the whole set with SDF not run | W28 |
+| capture tests the gates | every enable fault outside the 12 SRAM read capture gates detected or proven untestable | 402 of 428 detected under the 874 loads; the 24 of the SRAM read capture gates X only; 2 missed, stuck-at-1 on `u_shot_gate` and `u_run_gate`, the two that a proof on 3.1 showed untestable (not proven again on 4.0) | W28 |
+| production patterns | a chain test and at most 1,000 loads; 95% test coverage over the whole stuck-at list | a chain test and 874 loads (64 random, 39 enable, 771 stuck-at), 802,446 cycles or 32.10 ms at 25 MHz; test coverage 94.71%, fault coverage 90.69% over 229,936 faults in the capture model, under the target (pending); no netlist sample on 4.0 | O11, W28 |
+| spare cells | an island within 200 um of every logic cell | 120 islands, largest distance 191.4 um | W28 |
+| hold buffers | under 10% of cell area | 3.61% (2,910 hold buffers) | W28 |
+| IR drop | 2% per rail at 1.25 x the higher load | 0.50% VDD, 0.30% VSS at 1.25 x 80.4 mW (functional peak; shift 26.4 mW) | W28 |
+| DRC, LVS, density, antennas | clean | pass; the kit's whole deck with its extra rules: 0 markers counted (900 inside the kit's pad cells are not) | W28, D8 |
+| coverage, mutants | 90%; 26 of 30 and 14 of 20 | 98.99% of lines, 98.54% of branches, 27 of 30 and 20 of 20 mutants by the locked bench alone; survivors 16 and 21 act in test mode only, and 22 is caught by the repair bench | W28 |
+| rebuild | the GDS of the hand-off repeated | GDS file equal to the hand-off manifest's (331d54b4aafeb63b), rebuilt from synthesis on 4 threads and on 8 | V6, W28 |
 
 Closed: the specification, interface, reviews and integration notes; the RTL
 with all twelve SRAMs and 67 pads; the reference model, the self-checking
@@ -79,17 +73,12 @@ patterns with the enable fault simulation and the whole-list fault model;
 releases 1.0 to 3.1 built and signed off from the commits that made them.
 
 Open:
-- The locked bench's `edges` run fails on 4.0 by design, and with it
-  sign-off's bench (1 of 21 runs), gatesim (2 items), coverage and mutant
-  checks, which stand as pending rows. `make function-without-edges` gives
-  the coverage and mutant figures without that run (M7), which sign nothing
-  off.
 - The placed utilization is 55.03%, over the 54% that the floorplan check
   allows in 1.0's outline, since the result FIFO of 64 results adds 1,024
   registers (about 78,000 um2 of cells). It is a pending row.
 - The stuck-at test coverage of the delivered set is 94.71% of 220,159
   faults (fault coverage 90.69% of 229,936), from the capture model over the
-  whole list (W27), under the 95% target. 8,712 memory-shadow faults (4.0%)
+  whole list (W28), under the 95% target. 8,712 memory-shadow faults (4.0%)
   set the limit, since no load can show them while the SRAMs are off in test
   mode. No netlist fault sample was run on 4.0; on 3.1 the model credited no
   fault that the netlist missed (O9).
@@ -98,9 +87,9 @@ Open:
 - The timed scan simulation in sign-off runs a stated part of the set: the
   chain test, every 8th random load and every 8th later load. The whole set
   with SDF was not run.
-- Only one of the repair bench's four backlog steps meets the read position
-  at which the read pointer sample's bit-0 mutant acts, so a change of the
-  receive timing could move it off.
+- The read pointer sample's bit-0 mutant survives the locked bench, and
+  only one of the repair bench's four backlog steps meets the read position
+  at which it acts, so a change of the receive timing could move it off.
 - The model sets a row's map bit when the row's last pixel is processed,
   the chip a few cycles later when its state is written back, as the
   specification's Row map says. A shot that follows a one-row shot back to
@@ -110,7 +99,9 @@ Open:
 - Releases 3.0 and 3.1 were not built again after 4.0's changes (commit
   30b34ff builds them). The spare cells are 1,680 in 120 islands, 5.09% of
   the logic cells, over the 2% asked, since the 200 um rule sets the count
-  (W27). Two mutants survive, both acting only in test mode (M7).
+  (W28). Under the locked bench alone three of sign-off's 30 mutants survive
+  (W28): two act only in test mode, and the third is the read pointer
+  sample's bit-0 mutant above.
 - Sign-off's rtl check rests 14 of 25,418 compare points (the censor's window
   width) on random cycles. The hand-off's Liberty models read the result port
   pessimistic, and the power check weighs the ring banks' enables as
