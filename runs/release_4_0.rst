@@ -66,9 +66,9 @@ The locked bench
 ----------------
 
 The locked bench's ``edges`` run closes row 1 in a shot of 32 pairs and row 0
-in the next of 16, and fails unless results are lost to the overload. That is
-3.1's behaviour, which 4.0 mends, so the run fails on 4.0's RTL and on both
-netlists:
+in the next of 16. In its first form it failed unless results were lost to
+the overload. That was 3.1's behaviour, which 4.0 mends, so the run failed on
+4.0's RTL and on both netlists:
 
 .. code-block:: text
 
@@ -78,9 +78,10 @@ netlists:
    ERROR mutants      0 of 1 items passed
            error run: with no mutant on, run test=edges of ocala_fpr_tb does not pass on the RTL
 
-Sign-off's coverage and mutant checks need every run to pass, so they cannot
-run. The four items stand as pending rows. ``make function-without-edges``
-(run M6) runs both checks on a copy of design.json without that one run:
+Sign-off's coverage and mutant checks need every run to pass, so they could
+not run, and the four items stood as pending rows. ``make
+function-without-edges`` (run M6, since removed) ran both checks on a copy of
+design.json without that one run:
 
 .. code-block:: text
 
