@@ -488,7 +488,10 @@ module repair_tb;
       counts = {counts, $sformatf(" %0d", model.hist_snapshot[b])};
     end
     spi_write(ADDR_CONTROL, 16'h0000);
-    $display("INFO %s: gap histogram of shot %0d, bins 0 to 15:%s", name, model.shot - 1, counts);
+    if (model.shot == 0)
+      $display("INFO %s: gap histogram before the first shot ends, bins 0 to 15:%s", name, counts);
+    else
+      $display("INFO %s: gap histogram of shot %0d, bins 0 to 15:%s", name, model.shot - 1, counts);
   endtask
 
   // rows that meet
@@ -549,6 +552,11 @@ module repair_tb;
     #1000.0;
     spi_write(ADDR_SHOT_COUNT, 16'(3103 - GAP_SHOT));
     #1000.0;
+    gap_run("rows_meet D");
+  endtask
+
+  task automatic gap_run(string name);
+    realtime from;
     from = $realtime;
     push_filler(4);
     push_gap_shot(0);
@@ -559,8 +567,38 @@ module repair_tb;
     #500.0;
     for (int shot = 1; shot <= GAP_SHOT + 1; shot++)
       push_gap_shot(shot);
-    finish_case("rows_meet D", from);
-    check_histogram("rows_meet D");
+    finish_case(name, from);
+    check_histogram(name);
+  endtask
+
+  // reset during a shot
+  // A run leaves a count in every bin of the snapshot, and hist_hold keeps it through the next
+  // marker. The reset lands in the middle of the whole shot that follows. The frames after its
+  // release read every bin as 0, with hist_hold set again in the first. The chip then takes
+  // two whole shots and renews the snapshot.
+  task automatic test_reset_snapshot();
+    realtime from;
+    int shot;
+
+    chip_reset();
+    #1000.0;
+    spi_write(ADDR_SHOT_COUNT, 16'(3103 - GAP_SHOT));
+    #1000.0;
+    gap_run("reset_snapshot, shots before the reset");
+
+    spi_write(ADDR_CONTROL, 16'h0004);
+    shot = push_shot();
+    wait_shot_pair(shot, 200);
+    chip_reset();
+    check_histogram("reset_snapshot, first frames after the reset");
+
+    wait_link_idle();
+    #1000.0;
+    from = $realtime;
+    void'(push_shot());
+    void'(push_shot());
+    finish_case("reset_snapshot, shots after the reset", from);
+    check_histogram("reset_snapshot, shots after the reset");
   endtask
 
   // receive restart
@@ -801,6 +839,7 @@ module repair_tb;
       "rows_meet": watchdog_ns = 200000.0;
       "rx_restart": watchdog_ns = 600000.0;
       "cut_last": watchdog_ns = 3000000.0;
+      "reset_snapshot": watchdog_ns = 300000.0;
       default: ;
     endcase
     power_on();
@@ -808,6 +847,7 @@ module repair_tb;
       "rows_meet": test_rows_meet();
       "rx_restart": test_rx_restart();
       "cut_last": test_cut_last();
+      "reset_snapshot": test_reset_snapshot();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     if (errors == 0)
