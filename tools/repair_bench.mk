@@ -4,7 +4,7 @@ KIT_LIB ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 REPAIR_DIR = $(BUILD)/repair_bench
 REPAIR_SOURCES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-REPAIR_TESTS = rows_meet rx_restart cut_last
+REPAIR_TESTS = rows_meet rx_restart cut_last reset_snapshot
 REPAIR_THREADS ?= 4
 
 # kit models, read as libraries so that only the cells in use are built
