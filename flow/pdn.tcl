@@ -11,10 +11,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # core grid
 # The ring and top straps are sized for 155 mA through six VDD pads at a 2%
 # drop, so they are far wider than the platform's 2.2 um. VSS is the inner
-# ring, which the pad straps rely on.
+# ring, which the pad straps rely on. The rings keep 5 um apart, the kit's
+# space beside a TopMetal2 line wider than 5 um over a run of more than 50 um
+# (TM2.bR).
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths {12.0 12.0} \
-  -spacings {4.0 4.0} -core_offsets {5.0 5.0} -starts_with GROUND -connect_to_pads
+  -spacings {5.0 5.0} -core_offsets {5.0 5.0} -starts_with GROUND -connect_to_pads
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width $::env(TOP_STRAP_WIDTH) \
   -pitch $::env(TOP_STRAP_PITCH) -offset $::env(TOP_STRAP_OFFSET) -extend_to_core_ring
