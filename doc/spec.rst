@@ -1256,4 +1256,6 @@ The SRAMs draw most of the functional peak (49.1 mW in sign-off's power
 check, W15). Sign-off's own drop check gives 0.39% on VDD (W15). The top
 straps are 8 um wide at an 80 um pitch and the core ring 12 um, not the
 platform's 2.2 um, so that the drop stays well inside the limit with the west
-and east pads fed only through the pad ring's supply bar.
+and east pads fed only through the pad ring's supply bar. The VDD and VSS
+rings are 5 um apart, the kit's least space beside a TopMetal2 line wider
+than 5 um over a run of more than 50 um (rule TM2.bR).
