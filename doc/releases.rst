@@ -206,6 +206,13 @@ runs/layout_routed_3_1.png is its routed layout.
 
 Open items of release 3.1, as it was released:
 
+- ``drc:rule/TM2.bR``: the TopMetal2 sides of the core rings run 4.0 um
+  apart along the north and south edges, under the 5.0 um that the kit's
+  recommended rule TM2.bR asks beside lines wider than 5 um. The own
+  TopMetal2 deck finds two markers, centred at (1412.40, 340.10) and
+  (1412.40, 2525.14), on the GDS of every release from 1.0 to 3.1 built again
+  (run D10). Neither the kit's deck nor sign-off's drc check of the time
+  reports them.
 - The 12 SRAM read capture gates stay covered by BIST alone, since their
   registers capture unknown data in test mode (24 enable faults).
 - The stuck-at test coverage of the delivered set is 94.43% of 200,988
@@ -359,6 +366,8 @@ and signs off 3.0 (run W20, SIGNOFF PASS with the own scripts passing).
 
 Open items of release 3.0, as it was released:
 
+- ``drc:rule/TM2.bR``: the TopMetal2 core rings are 4.0 um apart, as in 3.1
+  above (run D10).
 - The spare cells are 3.7% of the logic cells of 2.0's count, over the 2%
   asked, since the 200 um rule over the corridor, slice channels and side
   margins sets the count (runs/layout_2_0.rst).
@@ -484,6 +493,8 @@ DRC deck ran on it (run D3, runs/drc_full.rst).
 
 Open at the release of 2.0, and taken up by 3.0 where noted:
 
+- ``drc:rule/TM2.bR``: the TopMetal2 core rings are 4.0 um apart, as in 3.1
+  above (run D10). No release before 4.0 mends it.
 - The spare cells are 3.7% of the logic cells (5.2% with their tie cells),
   over the 2% asked, since the 200 um rule over the corridor, the slice
   channels and the side margins sets the count (runs/layout_2_0.rst).
@@ -574,7 +585,9 @@ more pessimistic than sign-off. The host check at the pads covers one reset
 and one sensor phase. The fast-corner hold margin in shift and capture
 (+0.041 ns) came from clock skew inside scan group 2, between core root 2 and
 the result clock tree, which the flow's hold repair under the functional
-constraints did not see (runs/hold.rst).
+constraints did not see (runs/hold.rst). The TopMetal2 core rings are 4.0 um
+apart, which breaks the kit's recommended rule TM2.bR
+(``drc:rule/TM2.bR``), as in 3.1 above (run D10).
 
 Release 1.0
 -----------
@@ -662,6 +675,10 @@ utilization the core is 2,104.8 x 2,147.0 um and the die 2,825 x 2,866 um.
      - 26 of 30 general, 14 of 20 control
      - 28 of 30, 20 of 20
      - M4, W10
+
+Open in 1.0: the TopMetal2 core rings are 4.0 um apart, which breaks the
+kit's recommended rule TM2.bR (``drc:rule/TM2.bR``), as in 3.1 above (run
+D10).
 
 RTL history
 -----------

@@ -293,4 +293,21 @@ Repair bench
 
 Each defect of release 3.1 planted back into the RTL (tests/faults, sign-off's
 faults check) fails its own run of ``make repair-bench``, and the sources of
-3.1 fail all three runs (R4, runs/release_4_0.rst).
+3.1 fail all three runs (R4, runs/release_4_0.rst). The ``reset_snapshot``
+run failed on all 16 bins on a copy of the RTL without the histogram
+snapshot's reset, the fault that tests/faults/snapshot_reset_lost.patch plants
+(R7)::
+
+    reset_snapshot, first frames after the reset HIST_0: register 0x10 reads 14, expected 0
+    reset_snapshot: BENCH FAIL: 16 errors
+
+TopMetal2 deck
+--------------
+
+signoff/decks/topmetal2_wide.drc was run with KLayout, as sign-off's drc
+check runs its own decks, on the GDS that tests/cases/topmetal2_wide_cases.py
+writes. It marked the three cases that break TM2.bR (a wide pair 4 um apart
+over 100 um, a wide and a narrow line 4 um apart over 60 um, a 4 um notch
+beside a wide arm) and none of the other six. On release 4.0's layout L16
+(GDS 331d54b4aafeb63b) it gave two markers, the TopMetal2 core rings along
+the north and south sides (run D9, runs/release_4_0.rst).

@@ -351,3 +351,113 @@ final netlist passed at both corners and found the planted fault in
 state_b_lo alone. The fault model and the placed
 utilization miss their targets and stay on the pending list, so the design is
 not signed off as a whole although the sign-off command passed.
+
+TopMetal2 beside the core rings, D9 and L17
+-------------------------------------------
+
+The core rings are 12 um wide on TopMetal1 (west and east) and TopMetal2
+(north and south). In L16 the VDD and VSS rings were 4.0 um apart, so along
+the north and south sides two TopMetal2 lines wider than 5 um ran side by
+side for 2,138.8 um at 4.0 um. The kit's rule TM2.bR asks for 5.0 um there.
+It is one of the kit's recommended rules. The kit's own deck runs it when
+the recommended rules are on, as they are by default, and on L16's GDS its
+TopMetal2 table (``run_drc.py --table=topmetal2``, 92 s) found no marker.
+Sign-off's drc check runs the kit's deck and found none either (W28).
+
+signoff/decks/topmetal2_wide.drc checks the rule as an own deck of
+sign-off's drc check, item ``own/topmetal2_wide``: wide lines (over 5.0 um)
+against each other and against narrow ones, under 5.0 um apart over a
+run of more than 50.0 um. Run D9 put it on L16's GDS, built again at aa7fe96
+and equal to W28's (DEF ba846631f8e42659, GDS 331d54b4aafeb63b):
+
+.. code-block:: text
+
+   TM2.bR  (343.0, 338.1; 2481.8, 338.1) | (2481.8, 342.1; 343.0, 342.1)
+   TM2.bR  (343.0, 2523.14; 2481.8, 2523.14) | (2481.8, 2527.14; 343.0, 2527.14)
+
+The two markers are centred at (1412.40, 340.10) and (1412.40, 2525.14). On
+the nine cases of tests/cases/topmetal2_wide_cases.py the deck marks the
+three that break the rule and no other (runs/checks.rst).
+
+Run D10 put the deck on the GDS of the earlier releases, built again from
+their commits: 1.0 and 1.1 by ``make release-build`` at 0be18ab (in W29's
+build), 2.0 by ``make gds`` at 23174a4, and 3.0 and 3.1 by ``make gds
+eco-gds`` at 30b34ff, whose 3.1 GDS equals the hand-off manifest's
+(9f533d5dda74c173). Each gave the same two markers, since every release up to
+4.0 drew its rings with the same script in the same outline.
+
+flow/pdn.tcl now sets the rings 5.0 um apart, and the outer ring moves 1 um
+out. The pad straps find the rings by query and follow them. L17 is the
+layout of b1a10f1, built with ``make gds`` at 8 threads in 7 min 44 s. Its
+cells after the floorplan and tap stages equal L16's, but global placement
+comes out different, so L17 is a new placement and not a metal change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - L16 (aa7fe96, rebuilt)
+     - L17 (b1a10f1)
+   * - TM2.bR markers, own deck on the final GDS
+     - 2
+     - 0
+   * - setup, slow corner (flow extraction)
+     - +1.396 ns
+     - +1.224 ns
+   * - hold, fast corner (flow extraction)
+     - +0.119 ns
+     - +0.122 ns
+   * - components in the final DEF (fill cells included)
+     - 180,935
+     - 181,567
+   * - final DEF, GDS (sha256, first 16)
+     - ba846631f8e42659, 331d54b4aafeb63b
+     - 78214d40a204b985, 8aa372649d28e1fc
+
+Sign-off's drc check with the own deck (``signoff run --only drc``) failed
+on L16's GDS in 1,277 s and passed 4 of 4 items on L17 in 1,319 s,
+``own/topmetal2_wide`` among them:
+
+.. code-block:: text
+
+   L16  FAIL  drc          4 of 5 items passed, 1277 s
+          fail own/topmetal2_wide/TM2.bR: 2 of 'TopMetal2 space under 5.0 um beside a line
+          wider than 5.0 um, over a run of more than 50.0 um' at (1412.40, 2525.14) in ocala_fpr,
+          (1412.40, 340.10) in ocala_fpr
+   L17  PASS  drc          4 of 4 items passed, 1319 s
+
+The histogram snapshot at reset, R6 and R7
+------------------------------------------
+
+The gap histogram's snapshot registers are cleared by ``rst_n``, and the
+register map gives HIST_0 to HIST_15 a reset value of 0. With the reset taken
+out of the RTL (tests/faults/snapshot_reset_lost.patch), every run in CI
+still passed, since every read of a HIST register came after a shot end had
+renewed the snapshot. The repair bench's ``reset_snapshot`` run leaves a
+count in every bin, holds the snapshot with ``hist_hold``, resets the chip
+halfway through the next whole shot, and reads the 16 HIST registers in the
+first frames after the 100 ns reset ends. It then sends two whole shots and
+checks their results, ``STATUS`` and the renewed snapshot.
+
+R6 ran ``make repair-bench`` on the RTL of 61d62cf: all four runs pass, and
+``reset_snapshot`` reads 14 1 1 1 1 1 1 1 1 1 1 1 4 1 1 1 before the reset,
+0 in every bin after it, and 1,024 in bin 0 after the first whole shot. R7
+ran the same bench on a copy with the snapshot reset removed: ``reset_snapshot``
+fails on all 16 bins, and ``rows_meet``, ``rx_restart`` and ``cut_last`` pass.
+Sign-off's faults check plants the same patch and requires the run to fail,
+and the run counts for coverage and mutants outside a release.
+
+O12, the scan loads of L17
+--------------------------
+
+The chains are stitched by location after a first global placement, so L17
+has chains of its own and the loads were made again from its routed netlist
+(``make scan-loads-stuck`` at 8 jobs, 1,707 s). The 64 random loads miss 88
+enable faults, which 46 new loads aim at, and 773 stuck-at loads follow.
+
+.. code-block:: text
+
+   model: 404 faults, 314 detected by the random loads, 90 left
+   compaction: 773 of 774 loads kept
+   classes: aborted 9, memory shadow 8604, pad logic 163, redundant 7932,
+            shift effect unknown 2899, test-mode constraints 1923

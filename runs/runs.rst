@@ -847,6 +847,30 @@ The runs of release 3.0 follow.
      - 1f66514 in a fresh clone (the corrected locked bench)
      - ``make signoff SIGNOFF_FLAGS=--release`` at 8 threads, lock compared, every check run by make; 80 minutes
      - SIGNOFF PASS, 32 passed; bench 21 of 21, gatesim 24 of 24, lines 98.99%, branches 98.54%, mutants 27 of 30 and 20 of 20 (locked bench alone); layout, timing, power and own checks equal to W27's (GDS 331d54b4aafeb63b); fault model (94.71%) and utilization (55.03%) open; summary OPEN; hand-off 105 of 105, BIST pass, fault found
+   * - D9
+     - aa7fe96 rebuilt (L16, GDS 331d54b4aafeb63b) and f864809's deck
+     - the own TopMetal2 deck (TM2.bR) with KLayout, and sign-off's drc check with it; the kit's deck, TopMetal2 table, recommended rules on
+     - own deck: 2 markers, the core rings at (1412.40, 340.10) and (1412.40, 2525.14); sign-off's drc FAIL on ``own/topmetal2_wide/TM2.bR``; the kit's table: 0 markers in 92 s
+   * - D10
+     - the GDS of 1.0 and 1.1 (0be18ab), 2.0 (23174a4), 3.0 and 3.1 (30b34ff) built again
+     - the own TopMetal2 deck
+     - 2 markers in each, at the same places as D9
+   * - R6
+     - 61d62cf
+     - ``make repair-bench`` with ``reset_snapshot``
+     - all four runs pass; every HIST register reads 0 after a reset in mid-shot
+   * - R7
+     - 61d62cf with the snapshot reset removed
+     - ``make repair-bench``
+     - ``reset_snapshot`` fails on all 16 bins; the other three runs pass
+   * - L17
+     - b1a10f1
+     - ``make gds`` from synthesis, 8 threads, rings 5.0 um apart
+     - routed, 0 DRC; new placement; setup +1.224 ns, hold +0.122 ns (flow extraction); own TopMetal2 deck 0 markers; sign-off's drc 4 of 4; GDS 8aa372649d28e1fc
+   * - O12
+     - b1a10f1, L17
+     - ``make scan-loads-stuck`` at 8 jobs
+     - 46 enable loads, 773 stuck-at loads (774 before compaction), 9 aborted; 1,707 s
 
 Records of the runs that decided something: placement.rst (P1 to P6),
 route.rst (F1), signoff.rst (W1 to W20 and W27, the whole sign-off runs and the
@@ -861,4 +885,5 @@ reset_tree.rst (N2, N3), layout_3_0.rst (L11 to L14, W15), ir_load.rst (I2,
 I3), power_3_0.rst (Q2), release_3_1.rst (E3, E4, K3 to K5, J1, J2, M5,
 B2, Z1, Z2, Z4, N4, D6, D7), test_program.rst (W21 to W24, J3, J3a, J4,
 K6, O1, O2), stuck_patterns.rst (O3 to O10, W25, W26) and release_4_0.rst
-(R4, R5, L15, L16, Z5, T3, M6, M7, O11, W27, Z7, N5, V6, D8, W28).
+(R4, R5, L15, L16, Z5, T3, M6, M7, O11, W27, Z7, N5, V6, D8, W28, D9, D10,
+R6, R7, L17, O12).
