@@ -47,10 +47,14 @@ proc repair_slew_and_load {} {
   return $changed
 }
 set resized [repair_slew_and_load]
-# hold to the specification's 0.10 ns in every mode, with 20 ps for sign-off's
+# hold to the specification's 0.10 ns in every mode, with 40 ps for sign-off's
 # own extraction, since the functional margin of the clock-tree stage is lost
-# to the SRAM data pins once the wires are extracted
-set hold_target 0.12
+# to the SRAM data pins once the wires are extracted. Sign-off times a hold
+# check at the fast corner with the launch on its smallest wire capacitance
+# and the capture on its largest, and the SRAM clock branches then arrive
+# about 20 ps later against the registers, which cost up to 30 ps of slack at
+# an SRAM data pin.
+set hold_target 0.14
 if {!$resized && $setup >= 0 && $hold >= $hold_target && $shift_hold >= $hold_target} {
   puts "eco: nothing to repair"
   return
