@@ -100,16 +100,16 @@ ocala_fpr-v4_0,bench_power_from_ns,10675
 ocala_fpr-v4_0,bench_power_to_ns,348703
 ocala_fpr-v4_0,bench_shot_cycles,1024
 ocala_fpr-v4_0,bench_stress_shot_cycles,1024
-ocala_fpr-v4_0,cell_area_um2,738526
+ocala_fpr-v4_0,cell_area_um2,756572
 ocala_fpr-v4_0,core_area_um2,4.51909e+06
 ocala_fpr-v4_0,die_area_um2,8.09645e+06
-ocala_fpr-v4_0,excepted_endpoints,4844
+ocala_fpr-v4_0,excepted_endpoints,4836
 ocala_fpr-v4_0,exceptions,18
-ocala_fpr-v4_0,hold_slack_ns,0.107678
+ocala_fpr-v4_0,hold_slack_ns,0.109438
 ocala_fpr-v4_0,max_delays_ns,28.333
 ocala_fpr-v4_0,period_ns,8.333
-ocala_fpr-v4_0,power_mw,86.9329
-ocala_fpr-v4_0,setup_slack_ns,1.41516
+ocala_fpr-v4_0,power_mw,86.7757
+ocala_fpr-v4_0,setup_slack_ns,1.297
 ocala_fpr-v4_0,synth_cells,22494
 ocala_fpr-v4_0,timed_endpoints,66966
-ocala_fpr-v4_0,wire_length_um,2.61369e+06
+ocala_fpr-v4_0,wire_length_um,2.66918e+06
