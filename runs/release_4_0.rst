@@ -461,3 +461,84 @@ enable faults, which 46 new loads aim at, and 773 stuck-at loads follow.
    compaction: 773 of 774 loads kept
    classes: aborted 9, memory shadow 8604, pad logic 163, redundant 7932,
             shift effect unknown 2899, test-mode constraints 1923
+
+W29, the record run on L17
+--------------------------
+
+W29 ran ``make signoff THREADS=8 GATE_FAULT_JOBS=6 SIGNOFF_FLAGS=--record``
+from a fresh clone of 0fc4d51 (L17 with O12's loads). Its layout equals L17
+(DEF 78214d40a204b985, GDS 8aa372649d28e1fc). Sign-off passed 30 checks,
+the own TopMetal2 deck among the drc items, and failed the hold goal:
+
+.. code-block:: text
+
+   PASS  drc          4 of 4 items passed, 1723 s
+   FAIL  goals        5 of 6 items passed, 0 s
+           fail hold_slack_ns: 0.098311 (at least 0.1)
+   PASS  faults       4 of 4 items passed, 102 s
+   SIGNOFF FAIL ocala_fpr-v4_0 (not signed off): 30 passed; failed: goals;
+     not applicable: rebuilt, levels, record
+
+The worst hold path ran from ``u_core.u_slice_a3.update_time_q[14]`` to
+ring_a3's ``A_DIN[16]`` at the fast corner in func and bist, +0.098 ns in
+sign-off against +0.122 ns in the ECO stage's own timing. The own checks that
+had finished passed (floorplan with the utilization row open at 54.98%, hold
+buffers 4.16%, spares 181.14 um, scan shift and capture of 883 loads, reset).
+The run was stopped during the enable fault simulation, since the hold fix
+changes the layout, and its record rows were not kept.
+
+L18 and L19, hold at the SRAM data pins
+---------------------------------------
+
+The ECO stage repairs hold on one nominal extraction of the routed database.
+Sign-off times a hold check at the fast corner with the launch on its
+smallest wire capacitance (0.88 times the extraction) and the capture on its
+largest (1.12 times). On the path above the clock pin's net carries 196 fF
+for the launch and 240 fF for the capture, and the SRAM clock branch, which
+runs through four delay buffers and a tree of its own, arrives about 20 ps
+later against the slice register than in the ECO stage's view. With the
+data path and the SRAM's hold time at the slower slew, the path loses 24 to
+30 ps between the two timers. The ECO stage's target held 20 ps for this.
+
+L18 raised the target to 0.13 ns: the ECO stage read +0.129 ns and sign-off
++0.099 ns, now from ``u_core.u_slice_a0.update_valid_q[0]`` to ring_a0's
+``A_DIN[14]``, 30 ps apart. L19 raised it to 0.14 ns, 40 ps over the goal.
+Both were rebuilt from the ECO stage on L17's routed database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - ECO target
+     - hold, ECO stage
+     - hold, sign-off (``--only slack,electrical``)
+     - setup, sign-off
+   * - L17
+     - 0.12 ns
+     - +0.122 ns
+     - +0.098 ns (W29)
+     - +1.290 ns
+   * - L18
+     - 0.13 ns
+     - +0.129 ns
+     - +0.099 ns
+     - +1.298 ns
+   * - L19
+     - 0.14 ns
+     - +0.137 ns
+     - +0.109 ns in shift and capture, +0.112 ns in func and bist
+     - +1.297 ns
+
+O13 and Z8, loads and record rows of L19
+----------------------------------------
+
+The hold buffers of L19 leave the chains as they were, so the 46 enable loads
+came out as O12's, and ``make scan-loads-stuck`` (8 jobs, 1,721 s) made 749
+stuck-at loads after them (O13). The faults that no load detects in the
+model: 7,930 redundant, 1,923 blocked by the test-mode constraints, 8,740
+memory shadow, 163 pad logic, 2,898 shift effect unknown and 8 aborted.
+
+Z8 ran ``signoff run --record --only
+placement,routing,power,slack,constrained,exceptions`` on L19 and renewed the
+record rows that the layout moved: setup +1.297 ns, hold +0.109 ns, cell area
+756,572 um2 (738,526 on L16), wire length 2,669,180 um, power 86.78 mW.
