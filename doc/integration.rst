@@ -11,7 +11,7 @@ pad positions is in the Ocala-FPR pinout. Figures name the run that made them
 W10), release 1.1 on the ECO layout E2 (W11), release 2.0 on the layout of
 run L9 (W13, and W14 with the lock compared), release 3.0 on the layout of
 run L14 (W17), release 3.1 on its metal-only change E4, and release 4.0 is
-laid out as run L16 (W27).
+laid out as run L19 (W30).
 
 Supplies and pads
 -----------------
@@ -219,7 +219,7 @@ held high while the scan clocks run and moved only while they are stopped.
      - ``res_d[5]`` to ``res_d[7]``
      - 911 each
 
-The chain lengths are those of release 4.0 (run L16). In 3.0 and 3.1 they
+The chain lengths are those of release 4.0 (run L19). In 3.0 and 3.1 they
 were 784 and 783, and in 1.0 to 2.0 782 and 781. ``scan_en`` high
 shifts and low captures. The four scan clocks run at 25 MHz and rise at 0,
 10, 20 and 30 ns of the 40 ns tester cycle. The tester drives every input 2 to
@@ -237,7 +237,7 @@ layout's delays, so patterns made with that timing must not be used. A chain cro
 so one shift cycle moves every chain by exactly one register. Shift through all
 eight chains and capture are simulated on the routed netlist, without delays
 and, for 3.1, with SDF at the slow and fast corners, whose unload equals the
-zero-delay unload bit for bit (runs K3 and K4, and W27 for a stated part of
+zero-delay unload bit for bit (runs K3 and K4, and W30 for a stated part of
 4.0's loads).
 
 The read data capture registers of the twelve SRAM wrappers take the
@@ -284,7 +284,7 @@ disabled).
 Scan patterns
 -------------
 
-Release 4.0 (``ID`` 0x0F40) is tested with a chain test and then 874 loads,
+Release 4.0 (``ID`` 0x0F40) is tested with a chain test and then 859 loads,
 each followed by one capture. The chain test shifts 2 x 912 cycles of the
 sequence 0, 0, 1, 1, repeated, into every chain, k cycles later on chain k,
 and each chain's output, strobed at the end of a cycle, must repeat its
@@ -292,10 +292,10 @@ input one cycle less than the chain's length later (911 cycles on chains 0
 to 4, 910 on chains 5 to 7). The loads are, in this order:
 
 - 64 random loads, which scripts/scan_loads.py draws with seed 1;
-- the 39 loads of tests/cases/scan_loads_targeted.mem, which set the enables
+- the 46 loads of tests/cases/scan_loads_targeted.mem, which set the enables
   of the clock gates that the random loads leave untested;
-- the 771 loads of tests/cases/scan_loads_stuck.mem, made by
-  scripts/stuck_loads.py for the stuck-at faults that the first 103 leave.
+- the 749 loads of tests/cases/scan_loads_stuck.mem, made by
+  scripts/stuck_loads.py for the stuck-at faults that the first 110 leave.
 
 ``make scan-loads`` writes the whole set to the scan folder of the checks, as
 one line for each load and chain, in which bit j (counted from the right) is
@@ -313,29 +313,29 @@ take each bit one cycle later, and in 4.0 every chain starts in group 3.
    * - chain test
      - 1,824
      - 73 us
-   * - 874 loads, each 912 shift cycles and 3 capture cycles, unloaded during
+   * - 859 loads, each 912 shift cycles and 3 capture cycles, unloaded during
        the next shift
-     - 799,710
-     - 31.99 ms
+     - 785,985
+     - 31.44 ms
    * - last unload
      - 912
      - 36 us
    * - total
-     - 802,446
-     - 32.10 ms
+     - 788,721
+     - 31.55 ms
 
 The expected unload comes from the zero-delay scan simulation of the
 revision's routed netlist (``make scan-sim``), whose unload file gives every
 register's bit in every capture. That simulation shifts random data in its
 own chain test and captures it once before the first load, so its file holds
-875 captures, of which the last 874 are the loads'. A bit shown there as
+860 captures, of which the last 859 are the loads'. A bit shown there as
 unknown is masked, and every such bit belongs to the 640 SRAM read data
 registers of the mask table above. Those registers are unknown only where
 their capture gate was open in that load, since a shut gate keeps the loaded
 bit.
 
 Coverage is counted over the stuck-at 0 and 1 faults on every connected pin
-of the logic cells (229,936 faults). Spare, tie, pad and memory cells are left
+of the logic cells (239,000 faults). Spare, tie, pad and memory cells are left
 out. A fault is detected when the unload differs from the expected unload in a
 known bit. A fault that stops a clock leaves the registers behind it at their
 power-up value, and counts as detected only if the chain test's unload
@@ -346,32 +346,32 @@ proven untestable, which are the redundant faults and the faults blocked by
 the test-mode constraints. Memory-shadow, pad-logic, aborted and X-only faults
 stay in its denominator.
 
-.. list-table:: Stuck-at faults under the 874 loads (capture model, whole list, run W27)
+.. list-table:: Stuck-at faults under the 859 loads (capture model, whole list, run W30)
    :header-rows: 1
 
    * - class
      - faults
    * - detected by the chain test or a capture
-     - 189,303
+     - 197,430
    * - detected by the chain test at either power-up value
-     - 19,216
+     - 19,908
    * - redundant (proven untestable)
-     - 7,853
+     - 7,930
    * - blocked by the test-mode constraints (proven untestable)
-     - 1,924
+     - 1,923
    * - memory shadow: shown only with known memory data, or reaching only
        memory inputs
-     - 8,712
+     - 8,740
    * - shift effect unknown: the model cannot decide the chain test's outcome
-     - 2,703
+     - 2,898
    * - pad logic: reaching only output pads
-     - 223
+     - 163
    * - aborted by the solver's time limit
-     - 2
+     - 8
    * - fault coverage
-     - 208,519 of 229,936, 90.69%
+     - 217,338 of 239,000, 90.94%
    * - test coverage
-     - 208,519 of 220,159, 94.71%
+     - 217,338 of 229,147, 94.85%
 
 The figures come from the capture model of scripts/fault_sim.py, which judges
 the chain test and the captures as the netlist fault simulation does but
@@ -567,7 +567,7 @@ For the module designer it differs from 3.1 in what the sensor and the host
 see:
 
 - ``sen_clk`` runs at 50 MHz at most with a duty cycle of 40% to 60%, which
-  the sensor lanes are timed at (run W27). The core does not keep up at
+  the sensor lanes are timed at (run W30). The core does not keep up at
   60 MHz.
 - ``sen_clk`` may stop after any pair. A pair that arrives after a stop is
   dropped only if the receive FIFO is full.
@@ -579,11 +579,11 @@ see:
   flagged shot.
 
 The result port at the pads keeps 3.0's clocking. With sign-off's parasitics
-(``make port-timing``, run W27) its setup slack over 7.5 ns is +2.80 ns and its
-hold slack over 2.0 ns +1.22 ns at the slow corner, +3.94 ns and +1.52 ns at
-the fast corner, and +2.39 ns and +0.80 ns at the ends of the 45% to 55% duty
-cycle of ``clk``. The core draws 80.4 mW at the functional peak with the ring
-SRAM correction (W27).
+(``make port-timing``, run W30) its setup slack over 7.5 ns is +2.41 ns and its
+hold slack over 2.0 ns +1.55 ns at the slow corner, +3.77 ns and +1.65 ns at
+the fast corner, and +1.99 ns and +1.13 ns at the ends of the 45% to 55% duty
+cycle of ``clk``. The core draws 80.2 mW at the functional peak with the ring
+SRAM correction (W30).
 
 For the test engineer the chains are new, with 911 and 912 registers, and so
 are the chain map, the mask positions and the pattern set (Scan test and Scan

@@ -25,10 +25,10 @@ misses two of the project's own targets, so it is not signed off as a whole
      - layout
      - release run
    * - 4.0
-     - 1f66514 (W28)
-     - the commits after 1f66514
-     - L16
-     - W28
+     - f39f55f (W30)
+     - the commits after f39f55f
+     - L19
+     - W30
    * - 3.1
      - 4c251dc (W18)
      - the commits after 4c251dc
@@ -68,18 +68,21 @@ flagged short. The result FIFO holds 64 results, the write side of the
 receive FIFO samples the read pointer on the rising ``sen_clk`` edge before
 each write, and issue flags an odd pixel dropped by a reset or BIST. The
 repair bench fails on 3.1's RTL and passes on 4.0's (runs R4 and R5). ``ID``
-reads 0x0F40. The layout is L16, built from synthesis, and the sensor lanes
-are timed at 50 MHz with 40% to 60% duty (runs/release_4_0.rst).
+reads 0x0F40. The layout is L19, built from synthesis, with the core rings
+5 um apart, as the kit's rule TM2.bR asks beside wide TopMetal2 lines, and
+hold repaired to 0.14 ns in the ECO stage. The sensor lanes are timed at
+50 MHz with 40% to 60% duty (runs/release_4_0.rst).
 
-Release 4.0 is not signed off as a whole. W28, a whole ``make signoff
-SIGNOFF_FLAGS=--release`` from a fresh clone of 1f66514 with the lock
-compared, gave ``SIGNOFF PASS ocala_fpr-v4_0: 32 passed``. The locked bench's
-``edges`` run requires the results of rows 1 and 0 to leave whole where the
-two rows meet, and it passes on the RTL and on both netlists. The placed
-utilization is 55.03%, over the 54% that the floorplan check allows in 1.0's
-outline, and the stuck-at test coverage (94.71%) is under the 95% target, so
-the summary of the own scripts reads OPEN. ``make handoff`` read back 105 of
-105 items. The README gives the targets against W28.
+Release 4.0 is not signed off as a whole. W30, a whole ``make signoff
+SIGNOFF_FLAGS=--release`` from a fresh clone of f39f55f with the lock
+compared, gave ``SIGNOFF PASS ocala_fpr-v4_0: 32 passed``, its drc check with
+the own TopMetal2 deck among them. The locked bench's ``edges`` run requires
+the results of rows 1 and 0 to leave whole where the two rows meet, and it
+passes on the RTL and on both netlists. The placed utilization is 54.98%,
+over the 54% that the floorplan check allows in 1.0's outline, and the
+stuck-at test coverage (94.85%) is under the 95% target, so the summary of
+the own scripts reads OPEN. ``make handoff`` read back 105 of 105 items. The
+README gives the targets against W30.
 
 Release 3.1
 -----------

@@ -110,3 +110,21 @@ was made from the same sources by stages:
 
 W27's hand-off manifest gives 331d54b4aafeb63b... for gds/ocala_fpr.gds, the
 same as V6's file, so 4.0's GDS is repeated from committed files.
+
+V7, release 4.0 on L19
+----------------------
+
+V7 rebuilt 4.0 from synthesis in a fresh clone of f39f55f on 4 threads
+(``make gds``), where the release run W30 used 8 and the working build L19
+was made from the same sources by stages:
+
+.. code-block:: text
+
+   file                  W30 (8 threads)    V7 (4 threads)     working build (L19)
+   final/ocala_fpr.gds   bf6e4a94712e5b49   bf6e4a94712e5b49   bf6e4a94712e5b49
+   final/ocala_fpr.def   8ca8de51960337ae   8ca8de51960337ae   8ca8de51960337ae
+
+W30's hand-off manifest gives bf6e4a94712e5b49... for gds/ocala_fpr.gds, the
+same as V7's file, so 4.0's GDS is repeated from committed files. The GDS of
+L16 (331d54b4aafeb63b), which V6 repeated, broke the kit's rule TM2.bR and
+is no longer 4.0's.

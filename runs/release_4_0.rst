@@ -542,3 +542,88 @@ Z8 ran ``signoff run --record --only
 placement,routing,power,slack,constrained,exceptions`` on L19 and renewed the
 record rows that the layout moved: setup +1.297 ns, hold +0.109 ns, cell area
 756,572 um2 (738,526 on L16), wire length 2,669,180 um, power 86.78 mW.
+
+W30, the release run
+--------------------
+
+W30 ran ``make signoff THREADS=8 GATE_FAULT_JOBS=6 SIGNOFF_FLAGS=--release``
+in a fresh clone of f39f55f beside the working checkout, so the lock was
+compared, and make ran every step. It took 111 minutes (15:34 to 17:25),
+beside the whole-deck DRC run D11 and the rebuild V7, and the enable fault
+simulation took 3,226 s at 6 jobs. The final DEF and GDS equal L19's
+(8ca8de51960337ae, bf6e4a94712e5b49).
+
+.. code-block:: text
+
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  drc          4 of 4 items passed, 1637 s
+   PASS  faults       4 of 4 items passed, 100 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS ocala_fpr-v4_0: 32 passed; not applicable: rebuilt, levels
+     fault-model: open
+       test coverage: 217338 of 229147 (9853 proven untestable left out), 94.85 %
+     floorplan-check: open, items on the pending list
+       OPEN  utilization: 54.98% (at most 53 +1 in the outline of 1.0)
+   signoff summary: OPEN
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - W28 (1f66514, L16)
+     - W30 (f39f55f, L19)
+   * - verdict
+     - SIGNOFF PASS, 32 passed
+     - SIGNOFF PASS, 32 passed
+   * - TM2.bR, own deck
+     - not run (2 markers on the same GDS in D9)
+     - 0 markers
+   * - setup, hold (sign-off)
+     - +1.415 ns, +0.108 ns
+     - +1.297 ns, +0.109 ns
+   * - power at the workload
+     - 86.93 mW
+     - 86.78 mW
+   * - hold buffers
+     - 3.61% (2,910)
+     - 5.72% (4,897)
+   * - placed utilization
+     - 55.03%
+     - 54.98%
+   * - loads, test coverage
+     - 874, 94.71%
+     - 859, 94.85%
+   * - enable faults
+     - 402 of 428
+     - 402 of 428
+   * - timed scan part, both corners
+     - 0 of 853,281 bits differ (110 loads)
+     - 0 of 838,695 bits differ (108 loads)
+   * - result port, slow corner
+     - +2.803 ns, +1.215 ns
+     - +2.409 ns, +1.549 ns
+   * - IR drop at 1.25 x the functional peak
+     - 0.50% VDD, 0.30% VSS (80.4 mW)
+     - 0.48% VDD, 0.31% VSS (80.2 mW)
+   * - sensor lanes, slow corner setup at 40% and 60%
+     - +1.313 ns, +0.917 ns
+     - +1.455 ns, +1.187 ns
+
+Coverage and mutants under the release bars equal W28's: lines 98.99%,
+branches 98.54%, 27 of 30 and 20 of 20 mutants by the locked bench alone,
+with survivors 16, 21 and 22. The own checks passed but the two pending
+rows: spares 181.1 um from 126 islands, host capture with no violation at
+either corner, repair bench 4 of 4 runs, reset and scan simulations.
+
+N6 (``make reset-network`` on W30's build) gave a spread of 0.437 ns,
+recovery +3.832 ns at the slow corner and removal +0.693 ns at the fast. V7
+built the layout from synthesis in a fresh clone of f39f55f on 4 threads,
+and its GDS equals W30's. D11 ran ``make drc-full`` on the same GDS, the
+kit's whole deck with its extra rules and the own TopMetal2 deck: ``PASS drc
+4 of 4 items passed, 3574 s``, 863 KLayout rules and density, with the 900
+markers inside the kit's pad cells not counted.
+
+``make handoff HANDOFF_RUN=W30`` in the same clone read back 105 of 105
+items in 4 minutes, and BIST on the final netlist passed at both corners and
+found the planted fault in state_b_lo alone. The hand-off's GDS is
+bf6e4a94712e5b49.

@@ -871,6 +871,42 @@ The runs of release 3.0 follow.
      - b1a10f1, L17
      - ``make scan-loads-stuck`` at 8 jobs
      - 46 enable loads, 773 stuck-at loads (774 before compaction), 9 aborted; 1,707 s
+   * - W29
+     - 0fc4d51 in a fresh clone (L17, O12's loads)
+     - ``make signoff SIGNOFF_FLAGS=--record`` at 8 threads; stopped in the enable fault simulation
+     - SIGNOFF FAIL, 30 passed, failed: goals (hold +0.098 ns against 0.10 ns, slice register to ring_a3 ``A_DIN[16]``, fast corner); drc 4 of 4 with the own TopMetal2 deck; record rows not kept
+   * - L18
+     - L17's routed database, ECO target 0.13 ns
+     - ``make gds`` from the ECO stage
+     - hold +0.129 ns (flow), +0.099 ns (sign-off ``--only slack,electrical``)
+   * - L19
+     - 2641989, L17's routed database, ECO target 0.14 ns
+     - ``make gds`` from the ECO stage
+     - routed, 0 DRC; setup +1.297 ns, hold +0.109 ns (sign-off); own TopMetal2 deck 0 markers; GDS bf6e4a94712e5b49
+   * - O13
+     - 2641989, L19
+     - ``make scan-loads-stuck`` at 8 jobs
+     - 46 enable loads (as O12), 749 stuck-at loads, 8 aborted; 1,721 s
+   * - Z8
+     - 2641989, L19
+     - ``signoff run --record --only placement,routing,power,slack,constrained,exceptions``
+     - 12 record rows renewed: setup +1.297 ns, hold +0.109 ns, cell area 756,572 um2, 86.78 mW
+   * - W30
+     - f39f55f in a fresh clone (L19, O13's loads)
+     - ``make signoff SIGNOFF_FLAGS=--release`` at 8 threads, lock compared, every check run by make; 111 minutes beside D11; ``make handoff``
+     - SIGNOFF PASS, 32 passed, own TopMetal2 deck among the drc items; setup +1.297 ns, hold +0.109 ns, 86.78 mW; bench 21 of 21, gatesim 24 of 24, lines 98.99%, branches 98.54%, mutants 27 of 30 and 20 of 20; fault model (94.85%) and utilization (54.98%) open; summary OPEN; enable faults 402 of 428; timed scan part 0 of 838,695 bits differ; IR 0.48%; hold buffers 5.72%; hand-off 105 of 105, BIST pass, fault found; GDS bf6e4a94712e5b49
+   * - N6
+     - f39f55f, W30's build
+     - ``make reset-network``
+     - spread 0.437 ns, recovery +3.832 ns (slow), removal +0.693 ns (fast)
+   * - D11
+     - 2641989, L19's GDS (bf6e4a94712e5b49)
+     - ``make drc-full``, the kit's deck with its extra rules and the own TopMetal2 deck
+     - pass, 4 of 4, 863 KLayout rules and density, 0 markers counted (900 inside the kit's pad cells are not); 3,574 s
+   * - V7
+     - f39f55f in a fresh clone
+     - ``make gds`` from synthesis on 4 threads
+     - GDS file equal to W30's (bf6e4a94712e5b49)
 
 Records of the runs that decided something: placement.rst (P1 to P6),
 route.rst (F1), signoff.rst (W1 to W20 and W27, the whole sign-off runs and the
@@ -886,4 +922,4 @@ I3), power_3_0.rst (Q2), release_3_1.rst (E3, E4, K3 to K5, J1, J2, M5,
 B2, Z1, Z2, Z4, N4, D6, D7), test_program.rst (W21 to W24, J3, J3a, J4,
 K6, O1, O2), stuck_patterns.rst (O3 to O10, W25, W26) and release_4_0.rst
 (R4, R5, L15, L16, Z5, T3, M6, M7, O11, W27, Z7, N5, V6, D8, W28, D9, D10,
-R6, R7, L17, O12).
+R6, R7, L17, O12, W29, L18, L19, O13, Z8, W30, D11, V7, N6).
