@@ -674,8 +674,10 @@ with the scan data inputs, since a path from the sensor lanes' falling-edge
 tree to their rising-edge tree has half a cycle in functional use but comes
 on one edge in test mode. The functional hold margin of 1.0 (+0.068 ns, at the
 state SRAMs' data pins) is raised as well: the ECO stage on the routed
-database repairs hold to 0.12 ns on the extracted wires. The target is
-+0.10 ns in every mode at both corners.
+database repairs hold to 0.14 ns on the extracted wires in every mode. The
+target is +0.10 ns in every mode at both corners, and the 40 ps above it
+cover sign-off's spread of wire capacitance between launch and capture,
+which costs up to 30 ps at the SRAM data pins (runs L18 and L19).
 
 Metal-only fix
 ~~~~~~~~~~~~~~
